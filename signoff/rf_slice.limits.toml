@@ -1,0 +1,28 @@
+# Lane slice: the specification's limits for the hardened partition.
+# Port budgets of the partition follow the top's and are derived by the project.
+
+kind = "block"
+kit = "asap7"
+cells = 48000                     # twice the 24,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.0                 # the slice's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 3.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.111                 # 900 MHz
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0                  # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.030]
