@@ -1,0 +1,16 @@
+# Team tools: gatesyn, laypnr, poppy, eqcheck; openroad for pictures
+
+SYNTH    ?= gatesyn
+PNR      ?= laypnr
+SIM      ?= poppy
+EQ       ?= eqcheck
+OPENROAD ?= openroad
+
+# Synthesis of $(LEVEL) by tools/synth.tcl
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# A stage script in the place-and-route tool
+PNR_RUN = $(PNR) -exit -no_init
+
+# Pictures need the open tool's renderer, which runs without a display this way
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
