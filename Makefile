@@ -1,0 +1,146 @@
+# Cavern-RF build: synthesis and the physical flow, by level and stage
+
+LEVEL   ?= rf_slice
+THREADS ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+BUILD ?= build/$(LEVEL)
+SDC   ?= constraints/$(LEVEL).sdc
+VIEWS ?= build/rf_slice/views
+export SLICE_VIEWS := $(VIEWS)
+
+RTL_FILES := rtl/cavern_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+ifeq ($(LEVEL),cavern)
+RTL_FILES += $(sort $(wildcard rtl/top/*.sv))
+BLOCK_VIEWS := $(VIEWS)/rf_slice.lef $(VIEWS)/rf_slice_ss.lib $(VIEWS)/rf_slice_ff.lib
+endif
+
+SETTINGS := flow/common.tcl flow/levels/$(LEVEL).tcl $(SDC) $(BLOCK_VIEWS)
+
+.PHONY: all slice top synth floorplan scan_swap pdn place_global scan_stitch spares place \
+        views picture model clean FORCE
+.DELETE_ON_ERROR:
+
+all: slice top
+
+slice:
+	$(MAKE) LEVEL=rf_slice place views
+
+top: slice
+	$(MAKE) LEVEL=cavern place
+
+model:
+	@if [ -f model/Makefile ]; then $(MAKE) -C model; else echo "model: no model/Makefile yet"; fi
+
+clean:
+	rm -rf $(BUILD)
+
+# Content stamps
+# A stage runs again only when the content of its inputs changes: the stamp is rewritten
+# only when the hash of those inputs differs from the one recorded.
+define stamp
+	@mkdir -p $(@D)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# Place-and-route stage: $(call pnr,SCRIPT,STAGE)
+define pnr
+	@echo "== $(LEVEL) $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(LEVEL) THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(IN_DB) OUT_DB=$(BUILD)/$(2)/$(2).odb \
+	REPORTS=$(BUILD)/$(2)/reports $(PNR_RUN) $(1) > $(BUILD)/$(2)/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(2)/$(2).log; exit 1; }; \
+	echo "$(LEVEL) $(2): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(2)/reports/runtime.txt
+endef
+
+# Synthesis
+$(BUILD)/synth/inputs.sha256: tools/synth.tcl flow/common.tcl $(SDC) $(BLOCK_VIEWS) $(RTL_FILES) FORCE
+	$(stamp)
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha256
+	@echo "== $(LEVEL) synth"
+	@start=$$(date +%s); \
+	LEVEL=$(LEVEL) THREADS=$(THREADS) SDC=$(SDC) OUT_DIR=$(BUILD)/synth RTL_FILES="$(RTL_FILES)" \
+	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
+	echo "$(LEVEL) synth: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/synth/reports/runtime.txt
+
+synth: $(BUILD)/synth/synth.v
+
+# Floorplan
+$(BUILD)/floorplan/inputs.sha256: flow/floorplan_$(LEVEL).tcl $(SETTINGS) $(BUILD)/synth/synth.v FORCE
+	$(stamp)
+
+$(BUILD)/floorplan/floorplan.odb: IN_DB = $(BUILD)/synth/synth.v
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha256
+	$(call pnr,flow/floorplan_$(LEVEL).tcl,floorplan)
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+# Later stages: $(call stage,STAGE,SCRIPT,PREVIOUS)
+# SKIP_SCAN=1 passes the database through the scan and spare stages, for bring-up before
+# their scripts exist. Timing from such a run leaves out the scan flops.
+SKIP_SCAN ?= 0
+SCAN_STAGES := scan_swap scan_stitch spares
+
+skipped = $(and $(filter 1,$(SKIP_SCAN)),$(filter $(1),$(SCAN_STAGES)))
+
+define stage
+$(BUILD)/$(1)/inputs.sha256: $(if $(call skipped,$(1)),,$(2)) $(SETTINGS) $(BUILD)/$(3)/$(3).odb FORCE
+	$$(stamp)
+
+$(BUILD)/$(1)/$(1).odb: IN_DB = $(BUILD)/$(3)/$(3).odb
+$(BUILD)/$(1)/$(1).odb: $(BUILD)/$(1)/inputs.sha256
+ifneq ($(call skipped,$(1)),)
+	@echo "== $(LEVEL) $(1): skipped, database passed through"
+	cp $(BUILD)/$(3)/$(3).odb $$@
+else
+	$$(call pnr,$(2),$(1))
+endif
+
+$(1): $(BUILD)/$(1)/$(1).odb
+endef
+
+$(eval $(call stage,scan_swap,flow/scan_swap.tcl,floorplan))
+$(eval $(call stage,pdn,flow/pdn_$(LEVEL).tcl,scan_swap))
+$(eval $(call stage,place_global,flow/place_global.tcl,pdn))
+$(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,place_global))
+$(eval $(call stage,spares,flow/spares.tcl,scan_stitch))
+$(eval $(call stage,place,flow/place_detail.tcl,spares))
+
+# Slice views for the top: the abstract LEF, then Liberty at each corner in a session of its own.
+# The typical view serves the power analysis of the top.
+views: $(VIEWS)/rf_slice.lef $(VIEWS)/rf_slice_ss.lib $(VIEWS)/rf_slice_ff.lib $(VIEWS)/rf_slice_tt.lib
+
+ifeq ($(LEVEL),rf_slice)
+$(VIEWS)/inputs.sha256: flow/views.tcl flow/common.tcl flow/levels/rf_slice.tcl $(SDC) \
+                        $(BUILD)/place/place.odb FORCE
+	$(stamp)
+
+# $(call view,NAME)
+define view
+	@echo "== rf_slice views $(1)"
+	@LEVEL=rf_slice THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/place/place.odb VIEW=$(1) \
+	OUT_DIR=$(VIEWS) REPORTS=$(VIEWS)/reports $(PNR_RUN) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
+endef
+
+$(VIEWS)/rf_slice.lef: $(VIEWS)/inputs.sha256
+	$(call view,lef)
+
+$(VIEWS)/rf_slice_%.lib: $(VIEWS)/inputs.sha256
+	$(call view,$*)
+else
+$(BLOCK_VIEWS):
+	$(MAKE) LEVEL=rf_slice views
+endif
+
+# Pictures
+picture: $(BUILD)/place/place.png
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
+	LEVEL=$(LEVEL) DEF=$< IMAGE=$@ RESOLUTION=0.25 $(PICTURE_RUN) flow/picture.tcl > $(@:.png=_picture.log) 2>&1
+
+$(BUILD)/place/place.def: $(BUILD)/place/place.odb

@@ -1,0 +1,51 @@
+# Top-level settings
+
+set top_module cavern
+
+# Outline
+# Two rows of four slices flank the spine, with the spine head at the west edge. Slices sit on
+# a 0.432 um grid in x (sites and M5 tracks) and a 2.16 um grid in y (rows and M4 tracks). The
+# east slices end at the core edge, so that no strip of rows too thin for a spare group is left.
+set block_master rf_slice
+set slice_index_pattern {(\d+)\D*$}
+set spine_head_width 40.0
+set head_utilization 0.5
+set repair_growth 0.30
+set slice_channel 10.8
+set spine_height 12.0
+set edge_gap 2.16
+set east_gap 0.432
+set x_step 0.432
+set y_step 2.16
+set core_margin_x 0.432
+set core_margin_y 0.27
+set block_halo_x 0.54
+set block_halo_y 0.27
+
+# Routing
+set min_layer M2
+set max_layer M7
+set data_pin_layer M5
+set west_pin_layer M4
+
+# Load/store band and channels
+set band_layer M6
+
+# Taps
+set tap_distance 25
+
+# Power
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 50.0
+set m9_offset 12.5
+
+# Placement
+set repair_scan_ports 0
+set place_density 0.70

@@ -1,0 +1,91 @@
+# Slice abstract and timing views for the top
+
+source flow/common.tcl
+source flow/levels/$::env(LEVEL).tcl
+set_thread_count $::env(THREADS)
+set view $::env(VIEW)
+set out_dir $::env(OUT_DIR)
+file mkdir $out_dir
+
+read_physical
+
+# Abstract
+# Every layer the slice uses is closed over its whole area, but M6 stays open over the
+# load/store band so that the top can run the bus there.
+if {$view eq "lef"} {
+  read_db $::env(IN_DB)
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $band_layer} {
+      set band [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+  }
+  set raw $out_dir/rf_slice_raw.lef
+  write_abstract_lef -bloat_occupied_layers $raw
+
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] / double($dbu)}]
+  set height [expr {[$die yMax] / double($dbu)}]
+  lassign $band band_y0 band_y1
+  set in [open $raw]
+  set out [open $out_dir/rf_slice.lef w]
+  set layer ""
+  set in_obs 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$in_obs && $layer eq $band_layer && [regexp {^\s*RECT} $line]} {
+      puts $out [format "      RECT 0 0 %.3f %.3f ;" $width $band_y0]
+      puts $out [format "      RECT 0 %.3f %.3f %.3f ;" $band_y1 $width $height]
+      continue
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  file delete $raw
+  exit
+}
+
+# Liberty at one corner
+# The SDC is read without its set_driving_cell lines, which the model would otherwise count
+# into every arc from the clock port.
+set corner $view
+define_corners $corner
+foreach lib [concat [cell_libs $corner] [macro_libs $corner]] {
+  read_liberty -corner $corner $lib
+}
+read_db $::env(IN_DB)
+
+set in [open $::env(SDC)]
+set text [read $in]
+close $in
+set kept {}
+set skipping 0
+foreach line [split $text \n] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} {
+    set skipping 1
+  }
+  if {!$skipping} {
+    lappend kept $line
+  }
+  if {$skipping && ![regexp {\\$} $line]} {
+    set skipping 0
+  }
+}
+set sdc $out_dir/rf_slice_$corner.sdc
+set out [open $sdc w]
+puts $out [join $kept \n]
+close $out
+read_sdc $sdc
+
+set_wire_values
+estimate_parasitics -placement
+write_timing_model -corner $corner -library_name rf_slice_$corner $out_dir/rf_slice_$corner.lib
+report_checks -corner $corner -path_delay min_max -format end > $::env(REPORTS)/views_$corner.rpt
