@@ -262,7 +262,7 @@ operand register with the first bundle. Each operand register loads with the bun
 Reuse latches
 ^^^^^^^^^^^^^
 
-Every bank has ``REUSE_PER_BANK`` latches (2 in this design). A latch holds a tag (valid, warp, register) in the
+Every bank has ``REUSE_PER_BANK`` latches (3 in this design). A latch holds a tag (valid, warp, register) in the
 scheduler and 128 bits in every slice. At each issue, for the one or two issued operations together, the latches
 change in this order:
 
@@ -274,7 +274,8 @@ change in this order:
 3. An issued operation with ``dst_en`` invalidates every latch whose tag is (its warp, ``dst``), including one loaded
    in step 2 of the same issue. Such a load is dropped, and the least recently used order is left as after step 1.
 
-A hit without a reuse flag changes nothing. The data of a loaded latch comes from the bank read of the bundle that
+A hit without a reuse flag changes nothing. Where several flagged sources of one issue hit latches of one bank, they
+mark them most recently used in the order slot 0 A, B, C, then slot 1 A, B, C, so the last one is the most recent. The data of a loaded latch comes from the bank read of the bundle that
 carries that source, and is written at the same edge as the operand registers of that bundle. Core reset
 invalidates every tag and sets each bank's order to latch 0 least recently used.
 
@@ -355,6 +356,8 @@ Outcomes where requests meet
      - the bit is cleared once
    * - a transfer for a warp whose ``dec_free`` bit is 0
      - taken, and waits at the queue head for the buffer (head-of-line blocking)
+   * - such a transfer at the edge that issues the same warp
+     - ``dec_free`` of that warp is cleared (the transfer wins)
    * - ``dsp_stall`` against a multi-read operation
      - bundles not yet taken effect wait; operand registers already loaded keep their values
    * - two flagged sources of one multi-read operation missing in one bank
@@ -434,8 +437,11 @@ Scheduler node (node 0)
 
 ``FORCE_SINGLE`` reaches the scheduler through a two-flop synchronizer, within four ``clk`` cycles after the reply to
 its write. ``WARP_EN`` reaches it through a handshake that repeats without end, so a new value takes effect within
-eight ``ring_clk`` cycles after the reply. A snapshot completes within eight ``ring_clk`` cycles. The counters
-themselves count on ``clk`` and are cleared by core reset.
+eight ``ring_clk`` cycles after the reply. The scheduler's copy of ``WARP_EN`` is not touched by a core reset, so
+the configuration holds across it. A snapshot completes within eight ``ring_clk`` cycles, and a ``SNAP`` written
+while one is under way is merged into it. The counters count on ``clk`` at the issue edge (a multi-read operation
+once) and are cleared by core reset. ``ISSUE_COUNT`` and ``DUAL_COUNT`` keep the last snapshot through a core reset
+and are cleared by a ring reset.
 
 Slice nodes (nodes 1 to 8)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -456,7 +462,8 @@ Slice nodes (nodes 1 to 8)
      - write
      - writing bit 0 as 1 clears ``COLLISION``
 
-A set or cleared collision bit shows in ``STATUS`` within eight ``ring_clk`` cycles.
+A set or cleared collision bit shows in ``STATUS`` within eight ``ring_clk`` cycles. A ring reset clears every
+slice's collision bit.
 
 Resets
 ------
@@ -506,7 +513,14 @@ Ring reset
 ``ring_rst_n`` is synchronized by two flops on ``ring_clk`` in the same way. While the ring is in reset, bytes on
 ``ring_in`` are dropped, a partly received frame is lost, frames inside the ring are lost and ``ring_out_valid`` is
 0. ``CTRL`` and ``WARP_EN`` return to their reset values, and the scheduler sees them within the times above while it
-keeps issuing. The first byte taken is the one at the second ``ring_clk`` edge after ``ring_rst_n`` rises.
+keeps issuing. Every slice's collision bit is cleared. The first byte taken is the one at the second ``ring_clk``
+edge after ``ring_rst_n`` rises.
+
+Power-up
+^^^^^^^^
+
+Both resets are asserted at power-up. The ring reset must end at least 16 ``ring_clk`` cycles before the core reset
+ends, so that the scheduler's copy of ``WARP_EN`` holds the reset value when the first operation can be selected.
 
 Steppings
 ---------

@@ -1,7 +1,7 @@
 package cavern_pkg;
 
   // Sizing
-  localparam int REUSE_PER_BANK = 2;
+  localparam int REUSE_PER_BANK = 3;
 
   // Register file geometry
   localparam int NUM_WARPS = 16;

@@ -162,6 +162,30 @@ module cavern
     .dual_count   (dual_count)
   );
 
+  // Scan pipeline of the slice chains
+  // The slice chains cross up to 600 um of spine between the west edge and the far slices, so both
+  // ends are registered at the spine head to keep the scan ports within their port budgets. These
+  // registers shift on every clk edge and are not themselves scan flops.
+  logic [NUM_SLICES*SLICE_CHAINS-1:0] scan_pipe_in;
+  logic [NUM_SLICES*SLICE_CHAINS-1:0] scan_pipe_out;
+  logic [NUM_SLICES*SLICE_CHAINS-1:0] scan_pipe_out_q;
+
+  always_ff @(posedge clk) begin
+    scan_pipe_in <= scan_in[NUM_SLICES*SLICE_CHAINS-1:0];
+    scan_pipe_out_q <= scan_pipe_out;
+  end
+
+  assign scan_out[NUM_SLICES*SLICE_CHAINS-1:0] = scan_pipe_out_q;
+
+  // Ring reset seen on clk, for the slices' collision bits
+  logic ring_run;
+
+  sync_2ff u_ring_run_sync (
+    .clk (clk),
+    .d   (ring_rst_n_sync),
+    .q   (ring_run)
+  );
+
   // Slices and their ring nodes
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
     cavern_slice_node #(
@@ -170,6 +194,7 @@ module cavern
       .ring_clk       (ring_clk),
       .ring_rst_n     (ring_rst_n_sync),
       .clk            (clk),
+      .ring_run       (ring_run),
       .in_valid       (chain_valid[s + 1]),
       .in_header      (chain_header[s + 1]),
       .in_data        (chain_data[s + 1]),
@@ -185,8 +210,8 @@ module cavern
     .clk            (clk),
     .rst_n          (slice_rst_pipe[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[2:0]),
-    .scan_out       (scan_out[2:0]),
+    .scan_in        (scan_pipe_in[2:0]),
+    .scan_out       (scan_pipe_out[2:0]),
     .bnd_stall      (bnd_stall),
     .bnd_rd_en      (bnd_rd_en),
     .bnd_rd_addr    (bnd_rd_addr),
@@ -207,8 +232,8 @@ module cavern
     .clk            (clk),
     .rst_n          (slice_rst_pipe[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[5:3]),
-    .scan_out       (scan_out[5:3]),
+    .scan_in        (scan_pipe_in[5:3]),
+    .scan_out       (scan_pipe_out[5:3]),
     .bnd_stall      (bnd_stall),
     .bnd_rd_en      (bnd_rd_en),
     .bnd_rd_addr    (bnd_rd_addr),
@@ -229,8 +254,8 @@ module cavern
     .clk            (clk),
     .rst_n          (slice_rst_pipe[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[8:6]),
-    .scan_out       (scan_out[8:6]),
+    .scan_in        (scan_pipe_in[8:6]),
+    .scan_out       (scan_pipe_out[8:6]),
     .bnd_stall      (bnd_stall),
     .bnd_rd_en      (bnd_rd_en),
     .bnd_rd_addr    (bnd_rd_addr),
@@ -251,8 +276,8 @@ module cavern
     .clk            (clk),
     .rst_n          (slice_rst_pipe[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:9]),
-    .scan_out       (scan_out[11:9]),
+    .scan_in        (scan_pipe_in[11:9]),
+    .scan_out       (scan_pipe_out[11:9]),
     .bnd_stall      (bnd_stall),
     .bnd_rd_en      (bnd_rd_en),
     .bnd_rd_addr    (bnd_rd_addr),
@@ -273,8 +298,8 @@ module cavern
     .clk            (clk),
     .rst_n          (slice_rst_pipe[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[14:12]),
-    .scan_out       (scan_out[14:12]),
+    .scan_in        (scan_pipe_in[14:12]),
+    .scan_out       (scan_pipe_out[14:12]),
     .bnd_stall      (bnd_stall),
     .bnd_rd_en      (bnd_rd_en),
     .bnd_rd_addr    (bnd_rd_addr),
@@ -295,8 +320,8 @@ module cavern
     .clk            (clk),
     .rst_n          (slice_rst_pipe[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[17:15]),
-    .scan_out       (scan_out[17:15]),
+    .scan_in        (scan_pipe_in[17:15]),
+    .scan_out       (scan_pipe_out[17:15]),
     .bnd_stall      (bnd_stall),
     .bnd_rd_en      (bnd_rd_en),
     .bnd_rd_addr    (bnd_rd_addr),
@@ -317,8 +342,8 @@ module cavern
     .clk            (clk),
     .rst_n          (slice_rst_pipe[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[20:18]),
-    .scan_out       (scan_out[20:18]),
+    .scan_in        (scan_pipe_in[20:18]),
+    .scan_out       (scan_pipe_out[20:18]),
     .bnd_stall      (bnd_stall),
     .bnd_rd_en      (bnd_rd_en),
     .bnd_rd_addr    (bnd_rd_addr),
@@ -339,8 +364,8 @@ module cavern
     .clk            (clk),
     .rst_n          (slice_rst_pipe[1]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:21]),
-    .scan_out       (scan_out[23:21]),
+    .scan_in        (scan_pipe_in[23:21]),
+    .scan_out       (scan_pipe_out[23:21]),
     .bnd_stall      (bnd_stall),
     .bnd_rd_en      (bnd_rd_en),
     .bnd_rd_addr    (bnd_rd_addr),

@@ -132,10 +132,10 @@ module cavern_sched_node (
     warp_en_ack <= warp_en_req_sync;
   end
 
+  // The copy has no reset, so a core reset alone keeps the configuration. At power-up it is
+  // loaded by the first handshake after the ring reset ends.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      warp_en <= 16'hffff;
-    end else if (warp_en_req_sync != warp_en_ack) begin
+    if (warp_en_req_sync != warp_en_ack) begin
       warp_en <= warp_en_hold;
     end
   end

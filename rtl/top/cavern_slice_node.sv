@@ -6,6 +6,7 @@ module cavern_slice_node #(
   input  logic        ring_clk,
   input  logic        ring_rst_n,
   input  logic        clk,
+  input  logic        ring_run,
 
   input  logic        in_valid,
   input  logic [7:0]  in_header,
@@ -21,6 +22,7 @@ module cavern_slice_node #(
   logic       selected;
   logic       collision;
   logic       clear_toggle;
+  logic       clear_pulse;
   logic [15:0] read_data;
 
   sync_2ff u_collision_sync (
@@ -32,8 +34,11 @@ module cavern_slice_node #(
   toggle_sync u_clear_sync (
     .clk    (clk),
     .toggle (clear_toggle),
-    .pulse  (stat_clear)
+    .pulse  (clear_pulse)
   );
+
+  // A ring reset clears the collision bit too, which also covers the toggle returning to 0
+  assign stat_clear = clear_pulse | ~ring_run;
 
   assign selected = in_valid & (in_header[6:3] == NODE);
   assign read_data = (in_header[2:0] == 3'd0) ? {15'd0, collision} : 16'd0;
