@@ -144,3 +144,31 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	LEVEL=$(LEVEL) DEF=$< IMAGE=$@ RESOLUTION=0.25 $(PICTURE_RUN) flow/picture.tcl > $(@:.png=_picture.log) 2>&1
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
+
+# Project checks
+.PHONY: check_floorplan floorplan_cases scan_sim ci
+
+check_floorplan: $(BUILD)/place/place.odb
+	LEVEL=$(LEVEL) DEF=$(BUILD)/place/place.def $(PNR_RUN) scripts/check_floorplan.tcl
+
+floorplan_cases: build/rf_slice/place/place.odb
+	PNR="$(PNR)" sh tests/cases/floorplan/run.sh
+
+scan_sim: $(BUILD)/place/place.odb
+	SCAN_SIM_CMD='$(SCAN_SIM_RUN)' scripts/scan_sim --level $(LEVEL)
+
+# Continuous integration: the function checks of both levels, the slice flow through placement
+# with its equivalence proof and floorplan check, and the early sign-off of both levels.
+CI_OUT := build/ci
+
+ci:
+	signoff run signoff/rf_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_rf_slice
+	signoff run signoff/cavern.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_cavern
+	$(MAKE) LEVEL=rf_slice place
+	$(MAKE) LEVEL=rf_slice equiv_place
+	$(MAKE) LEVEL=rf_slice check_floorplan
+	$(MAKE) floorplan_cases
+	signoff run signoff/rf_slice.toml --early build/rf_slice/place/place.def --out $(CI_OUT)/early_rf_slice
+	$(MAKE) LEVEL=rf_slice views
+	$(MAKE) LEVEL=cavern synth
+	signoff run signoff/cavern.toml --early build/cavern/synth/synth.v --out $(CI_OUT)/early_cavern

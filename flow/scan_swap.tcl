@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
     continue
   }
 
+  # The spine head's pipeline registers on the slice chains are part of those chains already
+  if {[string match *scan_pipe* [$inst getName]]} {
+    lappend kept "[$inst getName] $master_name"
+    continue
+  }
+
   # Twin of the same edge and drive. SLVT scan flops are kept out of repair,
   # so an SLVT flop takes the LVT twin.
   if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(R|L|SL)$} $master_name -> edge drive vt]} {

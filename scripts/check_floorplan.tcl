@@ -182,6 +182,8 @@ proc scan_ends {net} {
         } elseif {[is_flop $inst]} {
           if {$pin eq "SI"} {
             lappend ends [list flop $inst]
+          } elseif {$pin eq "D" && [string match *scan_pipe* [$inst getName]]} {
+            lappend ends [list pipe $inst]
           }
         } elseif {[single_input $inst]} {
           lappend next {*}[output_nets $inst]
@@ -411,12 +413,24 @@ check orientation {
     "$text[expr {[llength $problems] ? ": [join [lrange $problems 0 4] {; }]" : ""}]"
 }
 
+# Steps over one spine-head pipeline register of a slice chain
+proc pipe_through {ends} {
+  if {[llength $ends] == 1 && [lindex $ends 0 0] eq "pipe"} {
+    upvar 1 pipes_used pipes_used
+    incr pipes_used
+    set net [[[lindex $ends 0 1] findITerm QN] getNet]
+    return [expr {$net eq "NULL" ? {} : [scan_ends $net]}]
+  }
+  return $ends
+}
+
 # Scan chains
 check scan {
   set problems {}
   set domain [dict create]
   set scan_flops {}
   set plain_flops 0
+  set pipe_flops 0
   foreach inst $cells {
     if {![is_flop $inst] || [string match spare_* [$inst getName]]} {
       continue
@@ -426,6 +440,8 @@ check scan {
       dict set domain $inst [root_port [$inst findITerm CLK]]
     } elseif {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
       incr plain_flops
+    } elseif {[string match *scan_pipe* [$inst getName]]} {
+      incr pipe_flops
     } else {
       lappend problems "[$inst getName] is neither a scan flop nor an asynchronous one"
     }
@@ -515,21 +531,26 @@ check scan {
     lappend problems "$missing scan flops in no chain"
   }
 
-  # Chains through the slices: bit 3s+c of the top enters slice s as its chain c
+  # Chains through the slices: bit 3s+c of the top enters slice s as its chain c, through one
+  # pipeline register of the spine head at each end
+  set pipes_used 0
   for {set bit 0} {$bit < $passing} {incr bit} {
     set slice [expr {$bit / 3}]
     set local [expr {$bit % 3}]
     set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
-    set ends [expr {$net eq "NULL" ? {} : [scan_ends $net]}]
+    set ends [expr {$net eq "NULL" ? {} : [pipe_through [scan_ends $net]]}]
     if {[llength $ends] != 1 || [lindex $ends 0 1] ne "u_slice$slice/scan_in\[$local\]"} {
       lappend problems "scan_in\[$bit\] does not reach u_slice$slice/scan_in\[$local\]"
     }
     set inst [$block findInst u_slice$slice]
     set out [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm "scan_out\[$local\]"]}]
-    set ends [expr {$out eq "NULL" || [$out getNet] eq "NULL" ? {} : [scan_ends [$out getNet]]}]
+    set ends [expr {$out eq "NULL" || [$out getNet] eq "NULL" ? {} : [pipe_through [scan_ends [$out getNet]]]}]
     if {[llength $ends] != 1 || [lindex $ends 0 1] ne "scan_out\[$bit\]"} {
       lappend problems "u_slice$slice/scan_out\[$local\] does not reach scan_out\[$bit\]"
     }
+  }
+  if {$pipes_used != $pipe_flops} {
+    lappend problems "$pipe_flops scan pipeline registers, $pipes_used on the slice chains"
   }
 
   result scan [expr {[llength $problems] == 0}] \
