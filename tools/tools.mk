@@ -14,3 +14,9 @@ PNR_RUN = $(PNR) -exit -no_init
 
 # Pictures need the open tool's renderer, which runs without a display this way
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
+
+# Scan shift simulation of the stitched netlists
+SCAN_SIM_RUN = $(SIM) sim -nospecify --threads 4 -f {files} --top {top}
+
+# Equivalence and the four-state reset simulation
+include tools/equiv.mk
