@@ -135,26 +135,6 @@ proc report_cell_mix {name} {
           [expr {100.0 * [dict get $counts SL] / max($cells, 1)}] $cells]
 }
 
-# Scan ports in setup repair
-# The flow mode times the scan ports at the functional period, and at the top their paths cross
-# the die to the far slices, which no repair closes. Repair then judges the whole design out of
-# reach and stops early, so a level may cut these paths while it runs. They are restored for the
-# reports.
-proc cut_scan_ports {} {
-  if {$::repair_scan_ports} {
-    return
-  }
-  set_false_path -setup -from [get_ports {scan_in* scan_en}]
-  set_false_path -setup -to [get_ports scan_out*]
-}
-proc restore_scan_ports {} {
-  if {$::repair_scan_ports} {
-    return
-  }
-  unset_path_exceptions -setup -from [get_ports {scan_in* scan_en}]
-  unset_path_exceptions -setup -to [get_ports scan_out*]
-}
-
 # Worst setup paths at SS: slack, cells on the path, startpoint and endpoint
 proc worst_paths {count} {
   set lines {}

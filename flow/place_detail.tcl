@@ -13,11 +13,7 @@ repair_design
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 
-# Setup repair at both corners, functional paths first, then legalize again
-cut_scan_ports
-estimate_parasitics -placement
-repair_timing -setup
-restore_scan_ports
+# Setup repair at both corners, then legalize again
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

@@ -5,11 +5,9 @@ source flow/levels/$::env(LEVEL).tcl
 open_stage
 
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
-cut_scan_ports
 global_placement -timing_driven -routability_driven -density $place_density \
   -pad_left 1 -pad_right 1
 
-restore_scan_ports
 estimate_parasitics -placement
 close_stage
 report_timing_summary place_global

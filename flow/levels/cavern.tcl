@@ -47,5 +47,4 @@ set m9_pitch 50.0
 set m9_offset 12.5
 
 # Placement
-set repair_scan_ports 0
 set place_density 0.70

@@ -42,5 +42,4 @@ set macro_strap_width 0.504
 set macro_strap_pitch 2.16
 
 # Placement
-set repair_scan_ports 1
 set place_density 0.62
