@@ -30,6 +30,12 @@ foreach box $boxes {
 read_rtl {*}$read_options {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
+# The FORCE_SINGLE synchronizer has no load in stepping A0. The B0 change uses its output, so it
+# must survive synthesis.
+if {$level eq "cavern"} {
+  set_dont_touch [get_cells u_sched_node/u_force_single_sync]
+}
+
 # Build
 file mkdir $out_dir/stages
 synthesize -effort high -stages $out_dir/stages
