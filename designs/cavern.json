@@ -1,0 +1,42 @@
+{
+  "top": "cavern",
+  "files": [
+    "rtl/cavern_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "cavern_tb",
+    "files": ["tb/cavern_ref.sv", "tb/cavern_tb.sv"],
+    "inc": [],
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=core_reset +seed=2",
+      "+test=ring_reset +seed=3",
+      "+test=stalls +seed=4",
+      "+test=multi_read +seed=5",
+      "+test=wb_collision +seed=6",
+      "+test=ring_regs +seed=7",
+      "+test=head_of_line +seed=8",
+      "+test=reuse +seed=9",
+      "+test=force_single +seed=10"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/cavern_ref.sv",
+  "macros": ["fakeregfile_128x64", "rf_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/levels/cavern.tcl", "sdc": ["constraints/cavern.sdc"]},
+  "goal": {"figure": "bench_dual_issue_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
