@@ -1,0 +1,88 @@
+Runs
+====
+
+Each row is one run of the flow from a clean build folder at the commit named. Slack is in ps at
+SS in func mode, hold is the worst of SS and FF, both with ideal clocks and estimated wires until
+the clock tree is built. Area is placed standard-cell area (macros and slices aside). Overflow and
+DRC are empty until routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - ``0b56a58``
+     - rf_slice
+     - place
+     - +116.7
+     - 0
+     - -0.4
+     -
+     -
+     - 1,894
+     - :doc:`r01_first_placement`
+   * - 1
+     - ``0b56a58``
+     - cavern
+     - place
+     - -186.9
+     - -1,697
+     - +12.6
+     -
+     -
+     - 4,257
+     - :doc:`r01_first_placement`
+   * - 2
+     - ``3fcb711``
+     - rf_slice
+     - place
+     - +70.4
+     - 0
+     - -0.2
+     -
+     -
+     - 2,348
+     - :doc:`r02_three_latches`
+   * - 2
+     - ``3fcb711``
+     - cavern
+     - place
+     - -13.1
+     - -46.1
+     - +5.1
+     -
+     -
+     - 4,446
+     - :doc:`r02_three_latches`
+   * - 3
+     - ``fa7e340``
+     - rf_slice
+     - place
+     - +70.4
+     - 0
+     - -0.2
+     -
+     -
+     - 2,348
+     - :doc:`r03_kept_synchronizer`
+   * - 3
+     - ``fa7e340``
+     - cavern
+     - place
+     - +71.0
+     - 0
+     - +3.1
+     -
+     -
+     - 4,555
+     - :doc:`r03_kept_synchronizer`
