@@ -208,7 +208,9 @@ Scoreboard
 The scoreboard holds a pending bit for each warp and register. Issuing an operation with ``dst_en`` sets the pending
 bit of (warp, ``dst``) at the issue edge. A release on port i in cycle n clears the pending bit of
 (``sbr_warp`` i, ``sbr_reg`` i) at edge n+1. Releasing a register that is not pending changes nothing, and both ports
-may name the same register. A release must come in the same cycle as the writeback of that register or later.
+may name the same register. A release must come in the same cycle as the last of the eight slices' writebacks of
+that register or later. A release and an issue that meet on one pending bit at the same edge leave it set. After a
+core reset the execution pipes must not release a register for an operation issued before the reset.
 
 Selection
 ^^^^^^^^^
@@ -271,8 +273,9 @@ change in this order:
    that bank that no source of this issue hits. If every latch of the bank is hit by this issue, nothing loads. A
    bank loads at most one latch per issue, so where two flagged sources of a multi-read operation miss in one bank
    the first in order A, B, C loads and the other does not. The loaded latch becomes most recently used.
-3. An issued operation with ``dst_en`` invalidates every latch whose tag is (its warp, ``dst``), including one loaded
-   in step 2 of the same issue. Such a load is dropped, and the least recently used order is left as after step 1.
+3. An issued operation with ``dst_en`` invalidates every latch whose tag is (its warp, ``dst``). A load of step 2
+   whose register is such a destination is dropped: the latch it would have taken keeps its tag and data, the
+   slices load nothing into it, and the least recently used order is left as after step 1.
 
 A hit without a reuse flag changes nothing. Where several flagged sources of one issue hit latches of one bank, they
 mark them most recently used in the order slot 0 A, B, C, then slot 1 A, B, C, so the last one is the most recent. The data of a loaded latch comes from the bank read of the bundle that
@@ -329,7 +332,8 @@ A writeback on port i = 2s + p in cycle n is registered in slice s at edge n and
 that entry keep their values. A read and a write of one entry at the same edge read the old value.
 
 The two result ports of a slice must not write one bank in the same cycle. If they do, port 0 is written, port 1 is
-dropped, and the slice's sticky collision bit is set at edge n+1. The bit is read through the ring.
+dropped, and the slice's sticky collision bit is set at edge n+1. The bit is read through the ring. A collision and
+a clear at the same edge leave the bit set.
 
 A release in the same cycle as its writeback lets a waiting reader issue at edge n+2 at the earliest, so the read
 address reaches the bank at edge n+4, three edges after the write.
@@ -499,8 +503,12 @@ after it rises.
    * - collision bits, counters
      - cleared
      - --
-   * - register file, operand registers, ring registers
+   * - register file, ring registers
      - kept
+     - --
+   * - operand registers
+     - kept, except that bundles already in the slices still load them at edges c+1 and c+2 (with ``iss_valid``
+       0)
      - --
 
 The slices take the core reset through three register stages, two in the spine and one in the slice, which is why
