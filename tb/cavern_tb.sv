@@ -1,0 +1,1498 @@
+// Self-checking testbench of cavern against the cycle model in cavern_ref_pkg
+module cavern_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import cavern_pkg::*;
+  import cavern_ref_pkg::*;
+
+  // ports
+  logic          clk = 0;
+  logic          rst_n = 0;
+  logic          ring_clk = 0;
+  logic          ring_rst_n = 0;
+  logic          dec_valid = 0;
+  wire           dec_ready;
+  logic [95:0]   dec_op = '0;
+  wire  [15:0]   dec_free;
+  logic [1:0]    sbr_valid = '0;
+  logic [7:0]    sbr_warp = '0;
+  logic [9:0]    sbr_reg = '0;
+  logic          dsp_stall = 0;
+  wire  [1:0]    iss_valid;
+  wire  [7:0]    iss_warp;
+  wire  [191:0]  iss_op;
+  logic [15:0]   wb_valid = '0;
+  logic [63:0]   wb_warp = '0;
+  logic [79:0]   wb_reg = '0;
+  logic [63:0]   wb_mask = '0;
+  logic [2047:0] wb_data = '0;
+  wire  [6143:0] opd_data;
+  logic [7:0]    ring_in = '0;
+  logic          ring_in_valid = 0;
+  wire  [7:0]    ring_out;
+  wire           ring_out_valid;
+  logic          scan_en = 0;
+  logic [28:0]   scan_in = '0;
+  wire  [28:0]   scan_out;
+
+  cavern dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .dec_valid      (dec_valid),
+    .dec_ready      (dec_ready),
+    .dec_op         (dec_op),
+    .dec_free       (dec_free),
+    .sbr_valid      (sbr_valid),
+    .sbr_warp       (sbr_warp),
+    .sbr_reg        (sbr_reg),
+    .dsp_stall      (dsp_stall),
+    .iss_valid      (iss_valid),
+    .iss_warp       (iss_warp),
+    .iss_op         (iss_op),
+    .wb_valid       (wb_valid),
+    .wb_warp        (wb_warp),
+    .wb_reg         (wb_reg),
+    .wb_mask        (wb_mask),
+    .wb_data        (wb_data),
+    .opd_data       (opd_data),
+    .ring_in        (ring_in),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out       (ring_out),
+    .ring_out_valid (ring_out_valid),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  real    period_ns = 1.111;
+  real    ring_period_ns = 10.0;
+  string  test_name = "workload";
+  int     seed = 1;
+  bit     b0 = 0;
+
+  cavern_model m;
+
+  // random numbers, the same in every simulator
+  bit [31:0] rng_state = 32'h1234_5678;
+
+  function automatic bit [31:0] rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (rnd() % 100) < percent;
+  endfunction
+
+  // errors
+  int     errors = 0;
+  longint cyc = 0;
+  bit     checking = 0;
+
+  // Stop at 40 errors to keep failing runs short. $finish lets the current time step complete,
+  // so later errors in the same step are counted but not printed.
+  function automatic void fail(string what);
+    errors++;
+    if (errors > 40) return;
+    $display("ERROR cycle %0d t=%0.3fns %s", cyc, $realtime, what);
+    if (errors == 40) begin
+      $display("stopped after 40 errors");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void mismatch(string port, string expected, string seen);
+    fail($sformatf("port %s expected %s seen %s", port, expected, seen));
+  endfunction
+
+  // clocks
+  initial begin
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Traffic knobs
+  bit        traffic = 0;
+  bit [15:0] traffic_warps = 16'hFFFF;
+  int        send_pct = 70;
+  int        src_pct = 80;
+  int        dst_pct = 80;
+  int        reuse_pct = 25;
+  int        hot_pct = 50;
+  int        hot_size = 6;
+  int        multi_pct = -1;
+  int        wb_lat_min = 2;
+  int        wb_lat_max = 20;
+  int        long_warp = -1;
+  int        long_lat = 300;
+  int        rel_delay_max = 2;
+  int        stall_pct = 0;
+  int        stall_len_max = 4;
+  int        full_mask_pct = 85;
+  bit        engine_on = 1;
+
+  typedef struct {
+    bit [95:0] op;
+    bit        force_send;
+  } dir_op_t;
+  dir_op_t dir_ops[$];
+
+  typedef struct {
+    longint   due;
+    bit [3:0] warp;
+    bit [4:0] rg;
+  } job_t;
+  job_t wb_jobs[$];
+  job_t rel_jobs[$];
+
+  typedef struct {
+    longint   at;
+    int       port;
+    bit [7:0] slices;
+    bit [3:0] warp;
+    bit [4:0] rg;
+    bit [3:0] mask;
+  } dir_wb_t;
+  dir_wb_t dir_wbs[$];
+
+  typedef struct {
+    longint   at;
+    int       port;
+    bit [3:0] warp;
+    bit [4:0] rg;
+  } dir_rel_t;
+  dir_rel_t dir_rels[$];
+
+  bit        stall_at[longint];
+  int        stall_left = 0;
+  bit        offer_held = 0;
+  bit        req_rst_low = 0;
+  bit        req_rst_high = 0;
+  longint    rst_fall_cycle = -1;
+  longint    rst_rise_cycle = -1;
+  real       core_rst_change_time = 0;
+  longint    unforced_sends = 0;
+  longint    forced_sends = 0;
+
+  // history for the checks that look back
+  logic [6143:0] opd_prev;
+  bit          stall_hist[longint];
+  longint      quiet_until = 0;
+
+  // figure and event counters
+  longint    eligible_seen = 0;
+  longint    eligible_dual = 0;
+  longint    dut_dual_cycles = 0;
+  longint    issued_ops_seen = 0;
+  longint    operand_words = 0;
+
+  typedef struct {
+    longint    cycle;
+    bit [1:0]  valid;
+    bit [3:0]  warp0;
+    bit [3:0]  warp1;
+  } iss_event_t;
+  iss_event_t iss_log[$];
+  bit         log_issues = 0;
+
+  // ring configuration windows, settled in the clk loop
+  real    warp_commit_at = 0;
+  real    force_commit_at = 0;
+  bit     warp_window = 0;
+  bit     force_window = 0;
+
+  // counter history for the snapshot checks
+  typedef struct {
+    real         t;
+    int unsigned issue;
+    int unsigned dual;
+  } count_t;
+  count_t      count_hist[$];
+  real         coll_change_time[8];
+
+  // ---------------------------------------------------------------------------------------------
+  // Operation helpers
+  function automatic int reg_in_bank(int warp, int bank, int k);
+    return ((bank - warp) & 3) + 4 * k;
+  endfunction
+
+  function automatic bit [95:0] make_op(int warp, bit dst_en, int dst, int a, int b, int c,
+                                        bit ra = 0, bit rb = 0, bit rc = 0);
+    bit [95:0] op;
+    op[95:64] = rnd();
+    op[63:32] = rnd();
+    op[31] = rnd() % 2;
+    op[3:0] = 4'(warp);
+    op[4] = dst_en;
+    op[9:5] = 5'(dst);
+    op[10] = a >= 0;
+    op[15:11] = a >= 0 ? 5'(a) : 5'(rnd());
+    op[16] = ra;
+    op[17] = b >= 0;
+    op[22:18] = b >= 0 ? 5'(b) : 5'(rnd());
+    op[23] = rb;
+    op[24] = c >= 0;
+    op[29:25] = c >= 0 ? 5'(c) : 5'(rnd());
+    op[30] = rc;
+    if (!dst_en) op[9:5] = 5'(rnd());
+    return op;
+  endfunction
+
+  function automatic int pick_reg(int warp);
+    if (chance(hot_pct)) return (warp * 7 + rand_range(0, hot_size - 1) * 5) % 32;
+    return rand_range(0, 31);
+  endfunction
+
+  function automatic bit [95:0] random_op(int warp);
+    int src[3];
+    bit flag[3];
+    int dst = pick_reg(warp);
+    bit want_multi = multi_pct >= 0 && chance(multi_pct);
+    int bank = rand_range(0, 3);
+    for (int s = 0; s < 3; s++) begin
+      src[s] = chance(src_pct) ? pick_reg(warp) : -1;
+      flag[s] = chance(reuse_pct);
+      if (want_multi && s < 2 + int'(chance(50))) src[s] = reg_in_bank(warp, bank, rand_range(0, 7));
+      if (src[s] < 0 && chance(40)) flag[s] = 1;
+    end
+    return make_op(warp, chance(dst_pct), dst, src[0], src[1], src[2], flag[0], flag[1], flag[2]);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Output check of the current cycle
+  function automatic void check_outputs();
+    bit [1:0] valid = m.out_iss_valid();
+    bundle_t  bnd = m.out_iss();
+    if (dec_ready !== m.out_dec_ready())
+      mismatch("dec_ready", $sformatf("%b", m.out_dec_ready()), $sformatf("%b", dec_ready));
+    if (dec_free !== m.out_dec_free())
+      mismatch("dec_free", $sformatf("%h", m.out_dec_free()), $sformatf("%h", dec_free));
+    if (iss_valid !== valid)
+      mismatch("iss_valid", $sformatf("%b (warps %0d %0d)", valid, bnd.warp0, bnd.warp1),
+               $sformatf("%b", iss_valid));
+    if (valid[0] && iss_warp[3:0] !== bnd.warp0)
+      mismatch("iss_warp[3:0]", $sformatf("%0d", bnd.warp0), $sformatf("%0d", iss_warp[3:0]));
+    if (valid[0] && iss_op[95:0] !== bnd.op0)
+      mismatch("iss_op[95:0]", $sformatf("%h", bnd.op0), $sformatf("%h", iss_op[95:0]));
+    if (valid[1] && iss_warp[7:4] !== bnd.warp1)
+      mismatch("iss_warp[7:4]", $sformatf("%0d", bnd.warp1), $sformatf("%0d", iss_warp[7:4]));
+    if (valid[1] && iss_op[191:96] !== bnd.op1)
+      mismatch("iss_op[191:96]", $sformatf("%h", bnd.op1), $sformatf("%h", iss_op[191:96]));
+    if (valid != 0)
+      for (int j = 0; j < 6; j++)
+        for (int g = 0; g < 32; g++) operand_words += m.opd_known[j][g];
+    for (int s = 0; s < 8; s++)
+      for (int j = 0; j < 6; j++)
+        for (int l = 0; l < 4; l++)
+          if (m.opd_known[j][4 * s + l] && opd_data[768 * s + 128 * j + 32 * l +: 32] !== m.opd[j][4 * s + l])
+            mismatch($sformatf("opd_data slice %0d operand %0d lane %0d", s, j, l),
+                     $sformatf("%h", m.opd[j][4 * s + l]),
+                     $sformatf("%h", opd_data[768 * s + 128 * j + 32 * l +: 32]));
+  endfunction
+
+  // No operand may leave four or more cycles after a stall cycle
+  function automatic void check_stall_rule();
+    if (cyc < quiet_until) return;
+    if (stall_hist.exists(cyc - 4) && stall_hist[cyc - 4]) begin
+      if (iss_valid !== 2'b00) fail($sformatf("iss_valid %b four cycles after a stall cycle", iss_valid));
+      if (opd_data !== opd_prev) fail("opd_data changed four cycles after a stall cycle");
+    end
+  endfunction
+
+  // per-cycle account of the model, from +trace=CYCLE
+  longint trace_from = -1;
+
+  function automatic void trace_line();
+    bit [15:0] buffered = 0;
+    bit [15:0] ready = 0;
+    string     tags = "";
+    for (int w = 0; w < 16; w++) begin
+      buffered[w] = m.buf_valid[w];
+      ready[w] = m.is_ready(w, m.warp_en);
+    end
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < R; k++)
+        tags = {tags, m.tag_valid[b][k] ? $sformatf(" %0d:%0d.%0d", b, m.tag_warp[b][k], m.tag_reg[b][k]) : " -",
+                k == m.lru[b][0] ? "L" : ""};
+    if (m.last_issue) begin
+      string ages = "";
+      for (int w = 0; w < 16; w++) if (m.buf_valid[w]) ages = {ages, $sformatf(" %0d@%0d", w, m.buf_age[w])};
+      $display("trace %0d pick2=%0d op1 %h op2 %h ages%s", cyc, m.last_pick2, m.buf_op[m.last_first][31:0],
+               m.last_pick2 >= 0 ? m.buf_op[m.last_pick2][31:0] : 32'h0, ages);
+    end
+    $display("trace %0d edge in: dv=%b op=%h acc=%b stall=%b sbr=%b %h/%h | issue=%b first=%0d second=%0d dual=%b multi=%b | buf=%h ready=%h q=%0d stall_q=%b | free m=%h dut=%h | iss m=%b dut=%b | tags%s",
+             cyc, dec_valid, dec_op[31:0], m.last_accept, dsp_stall, sbr_valid, sbr_warp, sbr_reg, m.last_issue,
+             m.last_first, m.last_second, m.last_dual, m.last_multi, buffered, ready, m.queue.size(), m.stall_q,
+             m.out_dec_free(), dec_free, m.out_iss_valid(), iss_valid, tags);
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Input generation for the current cycle
+  function automatic void drive_decoder();
+    bit [15:0] free = m.out_dec_free();
+    bit        forced = 0;
+    if (offer_held && !m.last_accept && dec_valid) return;
+    offer_held = 0;
+    dec_valid = 0;
+    if (dir_ops.size() > 0) begin
+      int w = dir_ops[0].op[3:0];
+      if (dir_ops[0].force_send || free[w]) begin
+        dec_op = dir_ops[0].op;
+        dec_valid = 1;
+        forced = dir_ops[0].force_send;
+        void'(dir_ops.pop_front());
+      end
+    end else if (traffic && chance(send_pct)) begin
+      int choices[$];
+      for (int w = 0; w < 16; w++)
+        if (traffic_warps[w] && free[w]) choices.push_back(w);
+      if (choices.size() > 0) begin
+        dec_op = random_op(choices[rand_range(0, choices.size() - 1)]);
+        dec_valid = 1;
+      end
+    end
+    if (dec_valid) begin
+      offer_held = 1;
+      if (forced) forced_sends++;
+      else unforced_sends++;
+      // the decoder keeps to dec_free as the dut shows it
+      if (!forced && checking && dec_free[dec_op[3:0]] !== 1'b1)
+        fail($sformatf("decoder would send for warp %0d whose dec_free is clear", dec_op[3:0]));
+    end else begin
+      dec_op = {rnd(), rnd(), rnd()};
+    end
+  endfunction
+
+  function automatic void put_wb(int port, bit [7:0] slices, bit [3:0] warp, bit [4:0] rg, bit mask_full,
+                                 bit [3:0] mask_fixed);
+    for (int s = 0; s < 8; s++) begin
+      int i = 2 * s + port;
+      if (!slices[s]) continue;
+      wb_valid[i] = 1;
+      wb_warp[4 * i +: 4] = warp;
+      wb_reg[5 * i +: 5] = rg;
+      if (mask_full) wb_mask[4 * i +: 4] = chance(full_mask_pct) ? 4'hF : 4'(rnd());
+      else wb_mask[4 * i +: 4] = mask_fixed;
+      for (int l = 0; l < 4; l++) wb_data[128 * i + 32 * l +: 32] = rnd();
+    end
+  endfunction
+
+  function automatic void drive_writebacks();
+    bit used[2];
+    int first_bank = -1;
+    wb_valid = '0;
+    for (int i = 0; i < 16; i++) begin
+      wb_warp[4 * i +: 4] = 4'(rnd());
+      wb_reg[5 * i +: 5] = 5'(rnd());
+      wb_mask[4 * i +: 4] = 4'(rnd());
+    end
+    used[0] = 0;
+    used[1] = 0;
+    for (int i = 0; i < dir_wbs.size(); i++)
+      if (dir_wbs[i].at == cyc) begin
+        put_wb(dir_wbs[i].port, dir_wbs[i].slices, dir_wbs[i].warp, dir_wbs[i].rg, 0, dir_wbs[i].mask);
+        used[dir_wbs[i].port] = 1;
+      end
+    while (dir_wbs.size() > 0 && dir_wbs[0].at <= cyc) void'(dir_wbs.pop_front());
+    if (!engine_on || used[0] || used[1]) return;
+    for (int port = 0; port < 2; port++)
+      for (int i = 0; i < wb_jobs.size(); i++)
+        if (wb_jobs[i].due <= cyc && cavern_model::bank_of(wb_jobs[i].warp, wb_jobs[i].rg) != first_bank) begin
+          job_t rel;
+          first_bank = cavern_model::bank_of(wb_jobs[i].warp, wb_jobs[i].rg);
+          put_wb(port, 8'hFF, wb_jobs[i].warp, wb_jobs[i].rg, 1, 4'h0);
+          rel.due = cyc + rand_range(0, rel_delay_max);
+          rel.warp = wb_jobs[i].warp;
+          rel.rg = wb_jobs[i].rg;
+          rel_jobs.push_back(rel);
+          wb_jobs.delete(i);
+          break;
+        end
+  endfunction
+
+  function automatic void drive_releases();
+    int port = 0;
+    sbr_valid = '0;
+    sbr_warp = 8'(rnd());
+    sbr_reg = 10'(rnd());
+    for (int i = 0; i < dir_rels.size(); i++)
+      if (dir_rels[i].at == cyc) begin
+        sbr_valid[dir_rels[i].port] = 1;
+        sbr_warp[4 * dir_rels[i].port +: 4] = dir_rels[i].warp;
+        sbr_reg[5 * dir_rels[i].port +: 5] = dir_rels[i].rg;
+      end
+    while (dir_rels.size() > 0 && dir_rels[0].at <= cyc) void'(dir_rels.pop_front());
+    if (sbr_valid != 0) return;
+    for (int i = 0; i < rel_jobs.size() && port < 2; i++)
+      if (rel_jobs[i].due <= cyc) begin
+        sbr_valid[port] = 1;
+        sbr_warp[4 * port +: 4] = rel_jobs[i].warp;
+        sbr_reg[5 * port +: 5] = rel_jobs[i].rg;
+        rel_jobs.delete(i);
+        i--;
+        port++;
+      end
+    // both ports naming one register now and then
+    if (sbr_valid == 2'b01 && chance(10)) begin
+      sbr_valid[1] = 1;
+      sbr_warp[7:4] = sbr_warp[3:0];
+      sbr_reg[9:5] = sbr_reg[4:0];
+    end
+
+    // A release of a register that is not pending, for a warp with nothing queued or buffered, so that
+    // no issue can set the same bit at the edge where the release acts.
+    if (sbr_valid == 2'b00 && traffic && chance(3)) begin
+      int        w = rand_range(0, 15);
+      int        r = rand_range(0, 31);
+      bit [15:0] free = m.out_dec_free();
+      if (free[w] && !m.pending[w][r] && !(dec_valid && dec_op[3:0] == 4'(w))) begin
+        sbr_valid[0] = 1;
+        sbr_warp[3:0] = 4'(w);
+        sbr_reg[4:0] = 5'(r);
+      end
+    end
+  endfunction
+
+  function automatic void drive_stall();
+    bit value = 0;
+    if (stall_left > 0) begin
+      value = 1;
+      stall_left--;
+    end else if (stall_pct > 0 && chance(stall_pct)) begin
+      value = 1;
+      stall_left = rand_range(0, stall_len_max - 1);
+    end
+    if (stall_at.exists(cyc)) begin
+      value = 1;
+      stall_at.delete(cyc);
+    end
+    dsp_stall = value;
+    stall_hist[cyc] = value && rst_n && m.sync2;
+    if (stall_hist.exists(cyc - 8)) stall_hist.delete(cyc - 8);
+  endfunction
+
+  // writebacks for operations whose operands leave in this cycle
+  function automatic void schedule_writebacks();
+    bit [1:0] valid = m.out_iss_valid();
+    bundle_t  bnd = m.out_iss();
+    for (int k = 0; k < 2; k++) begin
+      bit [95:0] op = k ? bnd.op1 : bnd.op0;
+      job_t      job;
+      if (!valid[k]) continue;
+      issued_ops_seen++;
+      if (!op[4]) continue;
+      job.warp = op[3:0];
+      job.rg = op[9:5];
+      job.due = cyc + ((int'(op[3:0]) == long_warp) ? long_lat : rand_range(wb_lat_min, wb_lat_max));
+      wb_jobs.push_back(job);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // One clk cycle: settle the model for the edge just passed, check, then drive this cycle
+  task automatic clk_cycle();
+    bit [15:0] hint = dec_free;
+    bundle_t   bnd;
+
+    if (warp_commit_at > 0 && $realtime >= warp_commit_at) begin
+      m.commit_warp_en();
+      warp_commit_at = 0;
+      warp_window = 0;
+    end
+    if (force_commit_at > 0 && $realtime >= force_commit_at) begin
+      m.commit_force();
+      force_commit_at = 0;
+      force_window = 0;
+    end
+
+    m.step(rst_n, dec_valid, dec_op, sbr_valid, sbr_warp, sbr_reg, dsp_stall, wb_valid, wb_warp, wb_reg,
+           wb_mask, wb_data, hint);
+    cyc++;
+    if (trace_from >= 0 && cyc >= trace_from && cyc < trace_from + 60) trace_line();
+
+    for (int s = 0; s < 8; s++)
+      if (m.collision_event[s] || !m.slice_rst_n) coll_change_time[s] = $realtime;
+    if (count_hist.size() == 0 || count_hist[$].issue != m.issue_count || count_hist[$].dual != m.dual_count) begin
+      count_t entry;
+      entry.t = $realtime - period_ns / 2.0;
+      entry.issue = m.issue_count;
+      entry.dual = m.dual_count;
+      count_hist.push_back(entry);
+    end
+
+    if (checking) begin
+      check_outputs();
+      check_stall_rule();
+    end
+    opd_prev = opd_data;
+
+    bnd = m.out_iss();
+    if (m.out_iss_valid() != 0 && bnd.eligible) begin
+      eligible_seen++;
+      if (iss_valid === 2'b11) eligible_dual++;
+    end
+    if (iss_valid === 2'b11) dut_dual_cycles++;
+    if (log_issues && iss_valid !== 2'b00) begin
+      iss_event_t event_entry;
+      event_entry.cycle = cyc;
+      event_entry.valid = iss_valid;
+      event_entry.warp0 = iss_warp[3:0];
+      event_entry.warp1 = iss_warp[7:4];
+      iss_log.push_back(event_entry);
+    end
+    schedule_writebacks();
+
+    // this cycle's inputs
+    if (req_rst_low) begin
+      req_rst_low = 0;
+      if (!dec_valid) begin
+        int w = 0;
+        while (w < 15 && !(traffic_warps[w] && m.out_dec_free()[w])) w++;
+        dec_op = random_op(w);
+        dec_valid = 1;
+        offer_held = 1;
+      end
+      rst_n = 0;
+      m.async_core_reset();
+      rst_fall_cycle = cyc;
+      core_rst_change_time = $realtime;
+      wb_jobs.delete();
+      rel_jobs.delete();
+      quiet_until = cyc + 8;
+    end else begin
+      if (req_rst_high) begin
+        req_rst_high = 0;
+        rst_n = 1;
+        rst_rise_cycle = cyc;
+        core_rst_change_time = $realtime;
+        quiet_until = cyc + 8;
+      end
+      drive_decoder();
+    end
+    drive_writebacks();
+    drive_releases();
+    drive_stall();
+  endtask
+
+  initial begin : clk_loop
+    @(posedge clk);
+    forever begin
+      @(negedge clk);
+      clk_cycle();
+      if (!rst_n && rst_fall_cycle == cyc) begin
+        #(period_ns * 0.1);
+        if (dec_ready !== 1'b0) mismatch("dec_ready after rst_n fell", "0", $sformatf("%b", dec_ready));
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Ring host
+  typedef struct {
+    bit [7:0] header;
+    bit [15:0] data;
+    int        gap;
+  } frame_t;
+
+  typedef struct {
+    bit [7:0]  header;
+    bit [15:0]  value;
+    ring_kind_e kind;
+    int         slice;
+    longint    k_last;
+    real       t_last;
+  } expect_t;
+
+  frame_t    tx_q[$];
+  expect_t   rx_q[$];
+  longint    rk = 0;
+  int        ring_quiet = 0;
+  bit        ring_junk = 0;
+  ring_model rm = new();
+  int        snap_state = 0;
+  real       snap_t0 = 0;
+  real       snap_t1 = 0;
+  bit        snap_reply_wait = 0;
+  longint    frames_sent = 0;
+  bit        ring_trace = 0;
+  longint    replies_seen = 0;
+  longint    frames_lost = 0;
+  bit        ring_busy = 0;
+
+  initial begin : ring_edges
+    forever begin
+      @(posedge ring_clk);
+      rk++;
+      if (!ring_rst_n) ring_quiet = 2;
+      else if (ring_quiet > 0) ring_quiet--;
+    end
+  end
+
+  function automatic void frame_done(frame_t f);
+    expect_t     e;
+    ring_reply_t reply = rm.frame(f.header, f.data);
+    e.header = f.header;
+    e.value = reply.value;
+    e.kind = reply.kind;
+    e.slice = reply.slice;
+    e.k_last = rk + 1;
+    e.t_last = $realtime;
+    frames_sent++;
+    if (reply.ctrl_written) begin
+      m.set_force_pending(rm.force_single);
+      force_window = 1;
+    end
+    if (reply.warp_en_written) begin
+      m.set_warp_en_pending(rm.warp_en);
+      warp_window = 1;
+    end
+    if (reply.snapshot) begin
+      snap_state = 1;
+      snap_t0 = $realtime;
+      snap_reply_wait = 1;
+    end
+    if (reply.clear) begin
+      m.collision[reply.slice] = 0;
+      coll_change_time[reply.slice] = $realtime;
+    end
+    rx_q.push_back(e);
+  endfunction
+
+  function automatic int unsigned count_at(real t, bit dual);
+    int unsigned value = 0;
+    foreach (count_hist[i])
+      if (count_hist[i].t <= t) value = dual ? count_hist[i].dual : count_hist[i].issue;
+    return value;
+  endfunction
+
+  function automatic void reply_done(logic [7:0] header, logic [15:0] data, longint k_first);
+    expect_t     e;
+    bit [15:0]   care = 16'hFFFF;
+    bit [15:0]   value;
+    real         settle = 4 * ring_period_ns;
+    if (rx_q.size() == 0) begin
+      fail($sformatf("ring reply %h %h with no frame outstanding", header, data));
+      return;
+    end
+    e = rx_q.pop_front();
+    replies_seen++;
+    value = e.value;
+    if (k_first - e.k_last > 16)
+      fail($sformatf("ring reply to header %h came %0d ring cycles after the frame", e.header, k_first - e.k_last));
+    case (e.kind)
+      RING_STATUS: begin
+        value = {14'b0, 1'b0, !rst_n};
+        if (core_rst_change_time > e.t_last - settle) care[0] = 0;
+        if (snap_state == 1 || (snap_state == 2 && e.t_last < snap_t1 + ring_period_ns)) care[1] = 0;
+      end
+      RING_ISSUE_COUNT, RING_DUAL_COUNT: begin
+        bit dual = e.kind == RING_DUAL_COUNT;
+        if (snap_state == 0) begin
+          value = 0;
+        end else if (snap_state == 2 && e.t_last >= snap_t1 &&
+                     !(core_rst_change_time >= snap_t0 && core_rst_change_time <= snap_t1)) begin
+          int unsigned low = count_at(snap_t0, dual);
+          int unsigned high = count_at(snap_t1, dual);
+          if (16'(data - 16'(low)) > 16'(high - low))
+            mismatch($sformatf("ring %s", dual ? "DUAL_COUNT" : "ISSUE_COUNT"),
+                     $sformatf("%0d..%0d", low % 65536, high % 65536), $sformatf("%0d", data));
+          care = 0;
+        end else begin
+          care = 0;
+        end
+      end
+      RING_COLLISION: begin
+        value = {15'b0, m.collision[e.slice]};
+        if (coll_change_time[e.slice] > e.t_last - 10 * ring_period_ns) care = 16'hFFFE;
+        if (core_rst_change_time > e.t_last - settle) care = 16'hFFFE;
+      end
+      default: ;
+    endcase
+    if (header !== e.header)
+      mismatch("ring_out header", $sformatf("%h", e.header), $sformatf("%h", header));
+    else if (((data ^ value) & care) !== 16'h0)
+      mismatch($sformatf("ring_out data of header %h", header), $sformatf("%h", value), $sformatf("%h", data));
+
+    // windows that start from the reply
+    if (e.header == 8'h81) warp_commit_at = $realtime + 8 * ring_period_ns + 3 * period_ns;
+    if (e.header == 8'h80) force_commit_at = $realtime + 5 * period_ns;
+    if (e.header == 8'h83 && snap_reply_wait) begin
+      snap_t1 = $realtime + 8 * ring_period_ns;
+      snap_state = 2;
+      snap_reply_wait = 0;
+    end
+  endfunction
+
+  initial begin : ring_driver
+    frame_t f;
+    int     pos;
+    int     gap;
+    pos = 0;
+    gap = 0;
+    ring_busy = 0;
+    forever begin
+      @(negedge ring_clk);
+      ring_in_valid = 0;
+      ring_in = 8'(rnd());
+      if (ring_junk) begin
+        ring_in_valid = chance(70);
+        ring_busy = 0;
+        continue;
+      end
+      if (!ring_busy && tx_q.size() > 0) begin
+        bit cfg;
+        cfg = tx_q[0].header == 8'h80 || tx_q[0].header == 8'h81;
+        if (!(cfg && (warp_window || force_window))) begin
+          f = tx_q.pop_front();
+          ring_busy = 1;
+          pos = 0;
+          gap = 0;
+        end
+      end
+      if (!ring_busy) continue;
+      if (gap > 0) begin
+        gap--;
+        continue;
+      end
+      ring_in_valid = 1;
+      ring_in = pos == 0 ? f.header : pos == 1 ? f.data[7:0] : f.data[15:8];
+      if (pos == 2) begin
+        ring_busy = 0;
+        frame_done(f);
+      end else begin
+        pos++;
+        gap = f.gap > 0 ? rand_range(0, f.gap) : 0;
+      end
+    end
+  end
+
+  initial begin : ring_monitor
+    logic [7:0] bytes[3];
+    int       count;
+    longint   k_first;
+    count = 0;
+    k_first = 0;
+    forever begin
+      @(negedge ring_clk);
+      if (ring_trace) $display("ring %0d in %b %h out %b %h", rk, ring_in_valid, ring_in, ring_out_valid, ring_out);
+      if (ring_quiet > 0 || !ring_rst_n) begin
+        if (ring_quiet > 0 && ring_out_valid !== 1'b0)
+          mismatch("ring_out_valid during ring reset", "0", $sformatf("%b", ring_out_valid));
+        count = 0;
+        continue;
+      end
+      if (ring_out_valid === 1'b1) begin
+        if (count == 0) k_first = rk;
+        bytes[count] = ring_out;
+        count++;
+        if (count == 3) begin
+          reply_done(bytes[0], {bytes[2], bytes[1]}, k_first);
+          count = 0;
+        end
+      end else begin
+        if (ring_out_valid !== 1'b0 && checking)
+          mismatch("ring_out_valid", "0 or 1", $sformatf("%b", ring_out_valid));
+        if (count != 0) fail("ring reply bytes not consecutive");
+        count = 0;
+        if (rx_q.size() > 0 && rk - rx_q[0].k_last > 17) begin
+          fail($sformatf("no ring reply to header %h", rx_q[0].header));
+          void'(rx_q.pop_front());
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Test helpers
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+    #(period_ns * 0.2);
+  endtask
+
+  task automatic ring_cycles(int n);
+    repeat (n) @(negedge ring_clk);
+  endtask
+
+  function automatic void ring_frame(bit write, int node, int rg, bit [15:0] data, int gap = 0);
+    frame_t f;
+    f.header = {write, 4'(node), 3'(rg)};
+    f.data = data;
+    f.gap = gap;
+    tx_q.push_back(f);
+  endfunction
+
+  task automatic ring_wait();
+    int limit = 0;
+    while ((tx_q.size() > 0 || ring_busy || rx_q.size() > 0 || warp_window || force_window || snap_reply_wait) &&
+           limit < 2000) begin
+      ring_cycles(1);
+      limit++;
+    end
+    if (limit >= 2000) fail("ring traffic did not finish");
+  endtask
+
+  // wait for a snapshot to complete, then read both counters
+  task automatic ring_snapshot();
+    ring_frame(1, 0, 3, 16'(rnd()));
+    ring_frame(0, 0, 2, 0);
+    ring_wait();
+    ring_cycles(10);
+    ring_frame(0, 0, 4, 0);
+    ring_frame(0, 0, 5, 0);
+    ring_frame(0, 0, 2, 0);
+    ring_wait();
+  endtask
+
+  function automatic bit spine_idle();
+    if (m.queue.size() > 0 || m.extra.size() > 0 || m.ir.valid) return 0;
+    for (int w = 0; w < 16; w++)
+      if (m.buf_valid[w]) return 0;
+    for (int i = 0; i < 3; i++)
+      if (m.iss_pipe[i].valid) return 0;
+    if (m.stage_a.valid || m.stage_b.valid) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(int limit = 3000);
+    int n = 0;
+    while (n < limit && !(spine_idle() && dir_ops.size() == 0 && wb_jobs.size() == 0 && rel_jobs.size() == 0 &&
+                          !dec_valid && stall_left == 0)) begin
+      wait_cycles(1);
+      n++;
+    end
+    if (n >= limit) fail("pipeline did not drain");
+    wait_cycles(4);
+  endtask
+
+  function automatic void send(bit [95:0] op, bit force_send = 0);
+    dir_op_t d;
+    d.op = op;
+    d.force_send = force_send;
+    dir_ops.push_back(d);
+  endfunction
+
+  task automatic wait_sent();
+    int n = 0;
+    while ((dir_ops.size() > 0 || (dec_valid && !m.last_accept)) && n < 2000) begin
+      wait_cycles(1);
+      n++;
+    end
+  endtask
+
+  function automatic void add_wb(longint at, int port, bit [7:0] slices, int warp, int rg, bit [3:0] mask = 4'hF);
+    dir_wb_t d;
+    d.at = at;
+    d.port = port;
+    d.slices = slices;
+    d.warp = 4'(warp);
+    d.rg = 5'(rg);
+    d.mask = mask;
+    dir_wbs.push_back(d);
+  endfunction
+
+  // every register of every warp gets a known value
+  task automatic fill_registers();
+    longint start = cyc + 2;
+    for (int w = 0; w < 16; w++)
+      for (int r = 0; r < 32; r += 2) begin
+        add_wb(start + (32 * w + r) / 2, 0, 8'hFF, w, r);
+        add_wb(start + (32 * w + r) / 2, 1, 8'hFF, w, r + 1);
+      end
+    wait_cycles(260);
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+  task automatic test_workload();
+    fill_registers();
+    traffic = 1;
+    stall_pct = 2;
+    stall_len_max = 4;
+    wait_cycles(1200);
+    ring_snapshot();
+    wait_cycles(1500);
+    traffic = 0;
+    wait_idle();
+    ring_snapshot();
+    ring_frame(0, 0, 4, 0);
+    ring_wait();
+  endtask
+
+  task automatic test_core_reset();
+    longint c;
+    longint a;
+    fill_registers();
+
+    // configuration and a collision that the reset must clear
+    ring_frame(1, 0, 1, 16'h7FFF);
+    ring_frame(1, 0, 0, 16'h0001);
+    ring_wait();
+    add_wb(cyc + 3, 0, 8'h04, 13, 2);
+    add_wb(cyc + 3, 1, 8'h04, 13, 6);
+    wait_cycles(6);
+    ring_cycles(12);
+    ring_frame(0, 3, 0, 0);
+    ring_wait();
+
+    traffic_warps = 16'h3FFF;
+    traffic = 1;
+    stall_pct = 2;
+    wait_cycles(300);
+
+    // reset with an offer on dec_valid
+    c = cyc + 1;
+    for (int i = 0; i < 5; i++) add_wb(c + i, 0, 8'hFF, 14, i);
+    for (int i = 0; i < 5; i++) add_wb(c + i, 1, 8'hFF, 14, 16 + i + 1);
+    req_rst_low = 1;
+    wait_cycles(1);
+    if (rst_fall_cycle != c) fail("reset fell in the wrong cycle");
+    if (dec_valid !== 1'b1) fail("dec_valid was not high when rst_n fell");
+    wait_cycles(20);
+    ring_frame(0, 0, 2, 0);
+    ring_frame(0, 0, 1, 0);
+    ring_frame(1, 0, 3, 0);
+    ring_wait();
+    ring_cycles(12);
+    ring_frame(0, 0, 2, 0);
+    ring_frame(0, 3, 0, 0);
+    ring_frame(0, 0, 4, 0);
+    ring_wait();
+    traffic = 0;
+    wait_cycles(3);
+
+    // release, with accesses at every edge near the end of the reset
+    req_rst_high = 1;
+    wait_cycles(1);
+    a = rst_rise_cycle;
+    for (int i = 0; i < 6; i++) add_wb(a + 1 + i, 0, 8'hFF, 14, 8 + i);
+    for (int i = 0; i < 4; i++) begin
+      dir_rel_t d;
+      d.at = a + 1 + i;
+      d.port = i % 2;
+      d.warp = 4'(i);
+      d.rg = 5'(i);
+      dir_rels.push_back(d);
+    end
+    stall_at[a + 1] = 1;
+    stall_at[a + 3] = 1;
+    if (dec_valid !== 1'b1) fail("the offer held through reset is gone");
+    while (cyc < a + 3) wait_cycles(1);
+    if (!m.last_accept) fail("the offer in the first cycle after reset was not taken");
+    send(make_op(5, 1, 3, 1, 2, 7));
+    traffic = 1;
+    wait_cycles(200);
+    traffic = 0;
+    wait_idle();
+
+    // read the registers written around the reset
+    for (int r = 0; r < 22; r += 3) send(make_op(14, 0, 0, r, r + 1, r + 2 < 32 ? r + 2 : -1));
+    wait_sent();
+    wait_idle();
+    ring_frame(0, 0, 1, 0);
+    ring_frame(0, 0, 0, 0);
+    ring_frame(0, 3, 0, 0);
+    ring_frame(0, 0, 2, 0);
+    ring_wait();
+    ring_snapshot();
+    ring_frame(1, 0, 1, 16'hFFFF);
+    ring_frame(1, 0, 0, 16'h0000);
+    ring_wait();
+  endtask
+
+  task automatic test_ring_reset();
+    fill_registers();
+    traffic = 1;
+    stall_pct = 2;
+    traffic_warps = 16'hFFFF;
+    wait_cycles(100);
+    ring_frame(1, 0, 1, 16'hFF7F);
+    ring_frame(1, 0, 0, 16'h0001);
+    ring_wait();
+    wait_cycles(300);
+    if (m.out_dec_free()[7] !== 1'b0) fail("warp 7 was not held by WARP_EN");
+
+    // a frame whose reply is under way and a partial frame are lost
+    ring_frame(0, 0, 1, 0);
+    ring_cycles(6);
+    ring_frame(1, 9, 2, 16'h1234, 3);
+    ring_cycles(2);
+    #(ring_period_ns * 0.37);
+    ring_rst_n = 0;
+    ring_junk = 1;
+    frames_lost += rx_q.size();
+    rx_q.delete();
+    tx_q.delete();
+    rm.reset();
+    m.set_warp_en_pending(16'hFFFF);
+    m.set_force_pending(0);
+    warp_window = 1;
+    force_window = 1;
+    snap_state = 0;
+    ring_cycles(7);
+    #1;
+    ring_rst_n = 1;
+    ring_junk = 0;
+    warp_commit_at = $realtime + 14 * ring_period_ns;
+    force_commit_at = $realtime + 14 * ring_period_ns;
+    ring_frame(0, 0, 1, 16'hAAAA);
+    ring_frame(0, 0, 0, 16'h5555);
+    ring_frame(1, 12, 5, 16'hBEEF);
+    ring_wait();
+    wait_cycles(400);
+    traffic = 0;
+    wait_idle();
+    if (m.out_dec_free() !== 16'hFFFF) fail("warp 7 did not issue after the ring reset");
+    ring_snapshot();
+  endtask
+
+  // one operation of each kind with stalls swept across its pipeline
+  task automatic test_stalls();
+    fill_registers();
+    for (int kind = 0; kind < 4; kind++)
+      for (int offset = 0; offset < 9; offset++)
+        for (int len = 1; len <= 4; len *= 2) begin
+          longint t;
+          wait_idle();
+          t = cyc + 1;
+          case (kind)
+            0: send(make_op(1, 1, 9, reg_in_bank(1, 0, 1), reg_in_bank(1, 1, 2), reg_in_bank(1, 2, 3)));
+            1: begin
+              send(make_op(2, 1, 20, reg_in_bank(2, 0, 1), reg_in_bank(2, 1, 2), -1));
+              send(make_op(3, 1, 21, reg_in_bank(3, 2, 1), reg_in_bank(3, 3, 2), -1));
+              stall_at[t + 1] = 1;
+            end
+            2: send(make_op(4, 1, 30, reg_in_bank(4, 2, 0), reg_in_bank(4, 2, 5), reg_in_bank(4, 3, 1)));
+            default: send(make_op(0, 1, 31, reg_in_bank(0, 0, 0), reg_in_bank(0, 0, 1), reg_in_bank(0, 0, 2)));
+          endcase
+          for (int i = 0; i < len; i++) stall_at[t + offset + i] = 1;
+          wait_sent();
+        end
+
+    // a three-read operation issued in the cycle before the stall, and a long stall with full buffers
+    wait_idle();
+    send(make_op(8, 1, 3, reg_in_bank(8, 1, 0), reg_in_bank(8, 1, 3), reg_in_bank(8, 1, 6)));
+    stall_at[cyc + 3] = 1;
+    stall_at[cyc + 4] = 1;
+    wait_sent();
+    wait_idle();
+    for (int w = 0; w < 12; w++) send(random_op(w));
+    for (int i = 2; i < 40; i++) stall_at[cyc + i] = 1;
+    wait_sent();
+    wait_idle();
+
+    traffic = 1;
+    multi_pct = 40;
+    stall_pct = 10;
+    stall_len_max = 6;
+    wait_cycles(1200);
+    traffic = 0;
+    stall_pct = 0;
+    wait_idle();
+  endtask
+
+  // multi-read operation followed by a fitting pair that must dual-issue at once
+  task automatic multi_then_pair(int reads);
+    int     first_warp = 0;
+    longint last_multi = -1;
+    iss_log.delete();
+    log_issues = 1;
+    if (reads == 2)
+      send(make_op(first_warp, 1, 30, reg_in_bank(0, 1, 0), reg_in_bank(0, 1, 1), reg_in_bank(0, 2, 0)));
+    else
+      send(make_op(first_warp, 1, 30, reg_in_bank(0, 1, 0), reg_in_bank(0, 1, 1), reg_in_bank(0, 1, 2)));
+    send(make_op(1, 1, 12, reg_in_bank(1, 0, 3), reg_in_bank(1, 1, 4), -1));
+    send(make_op(2, 1, 13, reg_in_bank(2, 2, 3), reg_in_bank(2, 3, 4), -1));
+    wait_sent();
+    wait_idle();
+    log_issues = 0;
+    foreach (iss_log[i]) begin
+      if (iss_log[i].valid == 2'b01 && iss_log[i].warp0 == 4'(first_warp)) last_multi = iss_log[i].cycle;
+    end
+    if (last_multi < 0 || iss_log.size() != 2 || iss_log[1].valid != 2'b11 || iss_log[1].cycle != last_multi + 1)
+      fail($sformatf("%0d-read operation: the fitting pair did not dual-issue in the first free cycle", reads));
+  endtask
+
+  task automatic test_multi_read();
+    fill_registers();
+    multi_then_pair(2);
+    multi_then_pair(3);
+
+    // duplicate sources make one read
+    send(make_op(6, 1, 1, reg_in_bank(6, 3, 2), reg_in_bank(6, 3, 2), reg_in_bank(6, 3, 4)));
+    // three reads in one bank and two in another
+    send(make_op(7, 0, 0, reg_in_bank(7, 0, 1), reg_in_bank(7, 0, 2), reg_in_bank(7, 0, 3)));
+    send(make_op(9, 1, 2, reg_in_bank(9, 2, 1), reg_in_bank(9, 3, 2), reg_in_bank(9, 2, 3)));
+    wait_sent();
+    wait_idle();
+
+    // two flagged misses in one bank: the first loads, so only it hits afterwards
+    send(make_op(10, 0, 0, reg_in_bank(10, 1, 0), reg_in_bank(10, 1, 1), -1, 1, 1));
+    wait_sent();
+    wait_idle();
+    send(make_op(10, 0, 0, reg_in_bank(10, 1, 0), reg_in_bank(10, 1, 2), -1));
+    send(make_op(11, 0, 0, reg_in_bank(11, 2, 0), -1, -1));
+    wait_sent();
+    wait_idle();
+    send(make_op(10, 0, 0, reg_in_bank(10, 1, 1), reg_in_bank(10, 1, 2), -1));
+    wait_sent();
+    wait_idle();
+
+    traffic = 1;
+    multi_pct = 60;
+    stall_pct = 3;
+    wait_cycles(900);
+    traffic = 0;
+    stall_pct = 0;
+    wait_idle();
+  endtask
+
+  task automatic test_wb_collision();
+    longint t;
+    fill_registers();
+    engine_on = 0;
+
+    // same bank on both ports of one slice, different entries and then one entry
+    for (int s = 0; s < 8; s += 3) begin
+      t = cyc + 2;
+      add_wb(t, 0, 8'(1 << s), 3, 1, 4'(rnd()) | 4'h1);
+      add_wb(t, 1, 8'(1 << s), 3, 5, 4'hF);
+      add_wb(t + 1, 0, 8'(1 << s), 4, 8, 4'hF);
+      add_wb(t + 1, 1, 8'(1 << s), 4, 8, 4'hF);
+      wait_cycles(4);
+    end
+    // different slices and different banks do not collide
+    t = cyc + 2;
+    add_wb(t, 0, 8'h02, 5, 0);
+    add_wb(t, 1, 8'h04, 5, 4);
+    add_wb(t + 1, 0, 8'h22, 5, 1, 4'h0);
+    add_wb(t + 1, 1, 8'h22, 5, 2, 4'h6);
+    wait_cycles(6);
+    send(make_op(3, 0, 0, 1, 5, -1));
+    send(make_op(4, 0, 0, 8, -1, -1));
+    send(make_op(5, 0, 0, 0, 4, 1));
+    send(make_op(5, 0, 0, 2, -1, -1));
+    wait_sent();
+    wait_idle();
+
+    // collision bits through the ring
+    ring_cycles(12);
+    for (int node = 1; node <= 8; node++) ring_frame(0, node, 0, 0);
+    ring_wait();
+    ring_frame(1, 1, 1, 16'hFFFE);
+    ring_frame(1, 4, 1, 16'h0001);
+    ring_wait();
+    ring_cycles(12);
+    for (int node = 1; node <= 8; node++) ring_frame(0, node, 0, 0);
+    ring_wait();
+    ring_frame(1, 1, 1, 16'h0001);
+    ring_frame(1, 7, 1, 16'h8001);
+    ring_wait();
+    ring_cycles(12);
+    for (int node = 1; node <= 8; node++) ring_frame(0, node, 0, 0);
+    ring_wait();
+
+    // a read and a write of one entry at the same edge read the old value
+    for (int late = 0; late < 2; late++) begin
+      wait_idle();
+      t = cyc + 1;
+      send(make_op(6 + late, 0, 0, 2, -1, -1));
+      add_wb(t + 2 + late, 0, 8'hFF, 6 + late, 2);
+      wait_sent();
+      wait_idle();
+      send(make_op(6 + late, 0, 0, 2, -1, -1));
+      wait_sent();
+      wait_idle();
+    end
+    engine_on = 1;
+  endtask
+
+  task automatic test_ring_regs();
+    fill_registers();
+    traffic = 1;
+    send_pct = 40;
+    stall_pct = 2;
+
+    // counters and idle reads before any snapshot
+    ring_frame(0, 0, 4, 0);
+    ring_frame(0, 0, 5, 0);
+    ring_wait();
+
+    // every register of every node, written then read, with gaps inside some frames
+    for (int node = 0; node < 16; node++)
+      for (int rg = 0; rg < 8; rg++) begin
+        bit [15:0] data = 16'(rnd());
+        if (node == 0 && rg <= 1) continue;
+        ring_frame(1, node, rg, data, (rg == 5) ? 3 : 0);
+        ring_frame(0, node, rg, 16'(rnd()));
+      end
+    ring_wait();
+
+    // control registers with the scheduler running
+    ring_frame(1, 0, 0, 16'h0001);
+    ring_frame(0, 0, 0, 0);
+    ring_frame(1, 0, 0, 16'h0000);
+    ring_frame(0, 0, 0, 0);
+    ring_frame(1, 0, 1, 16'h00FF);
+    ring_frame(0, 0, 1, 0);
+    ring_wait();
+    wait_cycles(300);
+    if (m.out_dec_free()[15:8] == 8'hFF) fail("no warp above 7 was held by WARP_EN");
+    ring_frame(1, 0, 1, 16'hA5A5);
+    ring_wait();
+    wait_cycles(200);
+    ring_frame(1, 0, 1, 16'hFFFF);
+    ring_frame(0, 0, 1, 0);
+    ring_wait();
+
+    // snapshots while running and when idle
+    ring_snapshot();
+    wait_cycles(300);
+    ring_snapshot();
+    traffic = 0;
+    wait_idle();
+    ring_snapshot();
+    ring_frame(1, 0, 2, 16'hFFFF);
+    ring_frame(1, 0, 4, 16'hFFFF);
+    ring_frame(0, 0, 4, 0);
+    ring_frame(0, 0, 2, 0);
+    ring_wait();
+  endtask
+
+  task automatic test_head_of_line();
+    int     blocked = 3;
+    int     dst = 5;
+    longint start_issues;
+    int     ready_low = 0;
+    fill_registers();
+
+    // warp 3 waits on a long release while the rest stream
+    traffic_warps = 16'hFFFF & ~16'(1 << blocked);
+    traffic = 1;
+    long_warp = blocked;
+    long_lat = 400;
+    send(make_op(blocked, 1, dst, 1, 2, -1));
+    send(make_op(blocked, 1, 6, dst, 7, -1));
+    wait_sent();
+    wait_cycles(10);
+    start_issues = issued_ops_seen;
+    wait_cycles(150);
+    if (issued_ops_seen - start_issues < 60) fail("issue stalled behind the blocked warp");
+    if (m.out_dec_free()[blocked] !== 1'b0) fail("blocked warp shows dec_free");
+
+    // the decoder breaks the rule once: the queue blocks behind the blocked warp
+    send(make_op(blocked, 0, 0, 8, -1, -1), 1);
+    wait_sent();
+    for (int i = 0; i < 120; i++) begin
+      wait_cycles(1);
+      if (dec_ready === 1'b0) ready_low++;
+    end
+    if (ready_low < 80) fail("dec_ready did not fall behind the head-of-line operation");
+    if (m.queue.size() != 2 || m.queue[0][3:0] != 4'(blocked)) fail("queue head is not the blocked warp");
+    traffic = 0;
+    wait_idle(3000);
+    long_warp = -1;
+    if (forced_sends != 1) fail("deliberate send count");
+  endtask
+
+  task automatic test_reuse();
+    int w = 2;
+    int x = reg_in_bank(2, 1, 0);
+    int y = reg_in_bank(2, 1, 1);
+    int z = reg_in_bank(2, 1, 2);
+    int u = reg_in_bank(2, 1, 3);
+    fill_registers();
+
+    // A flagged miss on its own destination: the chosen latch (oldest, holding the first register)
+    // is invalidated and the load dropped, so the next read of that register misses again.
+    for (int k = 0; k < R; k++) send(make_op(6, 0, 0, reg_in_bank(6, 3, k), -1, -1, 1));
+    send(make_op(6, 1, reg_in_bank(6, 3, R), reg_in_bank(6, 3, R), -1, -1, 1));
+    send(make_op(6, 0, 0, reg_in_bank(6, 3, 0), reg_in_bank(6, 3, R + 1), -1));
+    wait_sent();
+    wait_idle();
+
+    // every latch of the bank hit by a pair: the flagged miss of slot 1 loads nothing
+    begin
+      int first_hits = R < 2 ? R : 2;
+      for (int k = 0; k < first_hits; k++) send(make_op(7, 0, 0, reg_in_bank(7, 0, k), -1, -1, 1));
+      for (int k = first_hits; k < R; k++) send(make_op(8, 0, 0, reg_in_bank(8, 0, k), -1, -1, 1));
+      wait_sent();
+      wait_idle();
+      send(make_op(7, 0, 0, reg_in_bank(7, 0, 0), first_hits > 1 ? reg_in_bank(7, 0, 1) : -1, -1));
+      send(make_op(8, 0, 0, R > 2 ? reg_in_bank(8, 0, 2) : -1, reg_in_bank(8, 0, 5), -1, 0, 1));
+      stall_at[cyc + 2] = 1;
+      wait_sent();
+      wait_idle();
+      send(make_op(8, 0, 0, reg_in_bank(8, 0, 5), reg_in_bank(8, 0, 6), -1));
+      wait_sent();
+      wait_idle();
+    end
+
+    // reuse loop over consecutive operations: X flagged, Y in the same bank
+    for (int i = 0; i < 6; i++) send(make_op(w, 1, 20, x, y, -1, 1, 0));
+    wait_sent();
+    wait_idle();
+    for (int i = 0; i < 6; i++) send(make_op(w, 1, 20 + i % 2, x, -1, y, 1, 0, 1));
+    wait_sent();
+    wait_idle();
+
+    // loads in least recently used order while X stays in use
+    send(make_op(w, 0, 0, z, -1, -1, 1));
+    send(make_op(w, 0, 0, x, -1, -1, 1));
+    send(make_op(w, 0, 0, u, -1, -1, 1));
+    send(make_op(w, 0, 0, x, z, -1));
+    send(make_op(w, 0, 0, x, u, -1));
+    wait_sent();
+    wait_idle();
+
+    // a destination invalidates, a flagged read of its own destination loads nothing
+    send(make_op(w, 1, x, y, -1, -1));
+    send(make_op(w, 1, u, u, -1, -1, 1));
+    send(make_op(w, 0, 0, x, u, z));
+    wait_sent();
+    wait_idle();
+
+    // pair: slot 0 hits, slot 1 loads in the same bank without taking the latch in use
+    send(make_op(3, 0, 0, reg_in_bank(3, 2, 0), -1, -1, 1));
+    send(make_op(4, 0, 0, reg_in_bank(4, 2, 0), -1, -1, 1));
+    wait_sent();
+    wait_idle();
+    send(make_op(3, 0, 0, reg_in_bank(3, 2, 0), -1, -1, 1));
+    send(make_op(5, 0, 0, reg_in_bank(5, 2, 4), -1, -1, 1));
+    stall_at[cyc + 2] = 1;
+    wait_sent();
+    wait_idle();
+    send(make_op(3, 0, 0, reg_in_bank(3, 2, 0), reg_in_bank(3, 2, 1), -1));
+    send(make_op(4, 0, 0, reg_in_bank(4, 2, 0), reg_in_bank(4, 2, 1), -1));
+    send(make_op(5, 0, 0, reg_in_bank(5, 2, 4), reg_in_bank(5, 2, 1), -1));
+    wait_sent();
+    wait_idle();
+
+    traffic = 1;
+    reuse_pct = 60;
+    hot_size = 3;
+    hot_pct = 80;
+    stall_pct = 3;
+    wait_cycles(1200);
+    traffic = 0;
+    stall_pct = 0;
+    wait_idle();
+  endtask
+
+  task automatic test_force_single();
+    longint duals;
+    fill_registers();
+    src_pct = 60;
+    stall_pct = 1;
+    traffic = 1;
+    wait_cycles(400);
+    if (dut_dual_cycles == 0) fail("no dual issue with FORCE_SINGLE clear");
+
+    ring_frame(1, 0, 0, 16'h0001);
+    ring_frame(0, 0, 0, 0);
+    ring_wait();
+    wait_cycles(10);
+    duals = dut_dual_cycles;
+    wait_cycles(600);
+    if (b0 && dut_dual_cycles != duals) fail("dual issue with FORCE_SINGLE set in B0");
+    if (!b0 && dut_dual_cycles == duals) fail("FORCE_SINGLE stopped dual issue in A0");
+
+    ring_frame(1, 0, 0, 16'h0000);
+    ring_frame(0, 0, 0, 0);
+    ring_wait();
+    wait_cycles(10);
+    duals = dut_dual_cycles;
+    wait_cycles(400);
+    if (dut_dual_cycles == duals) fail("no dual issue after FORCE_SINGLE cleared");
+    traffic = 0;
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  initial begin : main
+    string stepping;
+    stepping = "a0";
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stepping=%s", stepping));
+    void'($value$plusargs("trace=%d", trace_from));
+    ring_trace = $test$plusargs("ring_trace");
+    b0 = stepping == "b0" || stepping == "B0";
+    rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0003) ^ 32'(test_name.len() * 977);
+    if (rng_state == 0) rng_state = 1;
+    foreach (coll_change_time[s]) coll_change_time[s] = 0;
+    m = new(b0);
+    $display("cavern_tb: test %s seed %0d stepping %s period %0.3f ns", test_name, seed, b0 ? "B0" : "A0", period_ns);
+
+    // both resets at power-up, the ring's ending 16 ring_clk cycles ahead of the core's
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (16) @(negedge ring_clk);
+    checking = 1;
+    req_rst_high = 1;
+    wait_cycles(6);
+
+    // let the ring configuration reach the scheduler before any traffic
+    ring_cycles(20);
+
+    case (test_name)
+      "workload": test_workload();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "stalls": test_stalls();
+      "multi_read": test_multi_read();
+      "wb_collision": test_wb_collision();
+      "ring_regs": test_ring_regs();
+      "head_of_line": test_head_of_line();
+      "reuse": test_reuse();
+      "force_single": test_force_single();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    traffic = 0;
+    wait_idle();
+    ring_wait();
+    wait_cycles(20);
+    if (issued_ops_seen == 0) fail("nothing issued");
+    if (replies_seen + frames_lost != frames_sent)
+      fail($sformatf("%0d ring frames sent, %0d replies, %0d lost in a ring reset", frames_sent, replies_seen, frames_lost));
+    if (test_name == "workload") begin
+      int pct;
+      pct = eligible_seen > 0 ? int'((eligible_dual * 100) / eligible_seen) : 0;
+      $display("dual issue: %0d of %0d cycles with a fitting pair", eligible_dual, eligible_seen);
+      $display("FIGURE dual_issue_pct %0d", pct);
+    end
+    $display("issued %0d operations, %0d dual-issue cycles, %0d ring frames, %0d replies, %0d errors",
+             issued_ops_seen, dut_dual_cycles, frames_sent, replies_seen, errors);
+    $display("%0d operations sent by the decoder, %0d of them against dec_free on purpose", unforced_sends + forced_sends,
+             forced_sends);
+    $display("%0d operand words compared in issue cycles", operand_words);
+    $display("FIGURE cycles %0d", cyc);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : watchdog
+    #(60_000.0);
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
