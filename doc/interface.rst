@@ -210,7 +210,8 @@ bit of (warp, ``dst``) at the issue edge. A release on port i in cycle n clears 
 (``sbr_warp`` i, ``sbr_reg`` i) at edge n+1. Releasing a register that is not pending changes nothing, and both ports
 may name the same register. A release must come in the same cycle as the last of the eight slices' writebacks of
 that register or later. A release and an issue that meet on one pending bit at the same edge leave it set. After a
-core reset the execution pipes must not release a register for an operation issued before the reset.
+core reset the execution pipes must neither write back nor release a register for an operation issued before the
+reset.
 
 Selection
 ^^^^^^^^^
@@ -272,7 +273,8 @@ change in this order:
 2. A source with a reuse flag that misses loads a latch of its bank with its tag: the least recently used latch of
    that bank that no source of this issue hits. If every latch of the bank is hit by this issue, nothing loads. A
    bank loads at most one latch per issue, so where two flagged sources of a multi-read operation miss in one bank
-   the first in order A, B, C loads and the other does not. The loaded latch becomes most recently used.
+   the first in order A, B, C loads and the other does not, even when step 3 drops the first one's load. The
+   loaded latch becomes most recently used.
 3. An issued operation with ``dst_en`` invalidates every latch whose tag is (its warp, ``dst``). A load of step 2
    whose register is such a destination is dropped: the latch it would have taken keeps its tag and data, the
    slices load nothing into it, and the least recently used order is left as after step 1.

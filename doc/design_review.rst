@@ -1,0 +1,158 @@
+Cavern-RF design review
+=======================
+
+The plan was reviewed against the statement of work by reviewers who had no part in it. Each finding below comes
+with the case that fails, and each fix is now in the plan or in the Cavern-RF interface. No requirement was eased.
+Rows R11 to R18 were found later, while writing the plan and model-checking the ordering rules.
+
+Bench runs are named by their testbench test. Layout findings are covered by the project's floorplan check
+(scripts/check_floorplan), which runs in CI on every placed level, and by the slice's sign-off ``ir`` item.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Warp 3 waits 300 cycles on a load. The decoder sends warp 3's next operation, which sits at the queue head
+       because buffer 3 is full. ``dec_ready`` falls and the other 15 warps drain and starve.
+     - serious
+     - Registered output ``dec_free[15:0]``. Bit w clears at the edge that accepts an operation for warp w and sets
+       at the edge that issues it. The decoder sends only for warps whose bit is set.
+     - ``head_of_line``: one warp blocked on a long release while the others stream. The bench checks that issue
+       goes on and that the decoder model never sends for a clear bit.
+   * - R2
+     - A three-read instruction issued the cycle before ``dsp_stall`` is registered still loads its last operand at
+       S+4 and leaves in S+5, after pipes that gave four cycles of notice have stopped. Freezing the operand
+       registers instead loses operands in mid-load.
+     - serious
+     - Each extra read is a bundle of its own through the issue register, one cycle apart, with ``iss_valid`` on the
+       last only. A stall holds the bundles not yet sent. The interface gives the exact lead (four cycles).
+     - ``stalls`` and ``multi_read``: a three-read instruction issued the cycle before the stall, and a stall in the
+       middle of a multi-read sequence. The bench checks that no operand leaves four cycles into a stall. The
+       message model covers the stall against a two-bundle sequence.
+   * - R3
+     - ``dual_issue_pct`` = 100 is out of reach as first worded. A three-read instruction blocks issue for two
+       cycles while two younger warps would fit, and about 60% of random three-source operations read one bank
+       twice. Counted over all cycles, the one-operation-per-cycle link caps the figure near 50%.
+     - serious
+     - The figure counts only cycles in which the select loop is free (registered stall low, no extra read
+       pending, single issue not forced) and the two oldest ready warps fit.
+     - ``workload`` prints ``FIGURE dual_issue_pct``. ``multi_read`` checks that a fitting pair behind a
+       multi-read instruction dual-issues in the first free cycle.
+   * - R4
+     - The B0 single-issue mask does not fit an 80 ps reserve on the select loop. ASAP7 has no mux, so a NAND2x1 and
+       an INVx2 with a 25 um detour each way cost 96 to 130 ps at SS.
+     - serious
+     - Each slot's grant ends in one gate, raw grant AND NOT hold. The second slot's hold is its own net, driven by a
+       duplicate stall flop. B0 ORs the synchronized ring bit into that net with a NOR2 and an INV, off the loop.
+     - A0 timing report of the slack on the second grant's hold input, B0 ECO sign-off at SS, and
+       ``force_single`` on B0.
+   * - R5
+     - ``dec_ready`` accepts a transfer in the first cycle of core reset. Only the reset synchronizers clear
+       asynchronously, so the ready flop still shows 1 in the cycle ``rst_n`` falls, and a transfer completes on
+       the edge that clears the queue.
+     - serious
+     - ``dec_ready`` is the ready flop AND NOT the queue's own reset.
+     - ``core_reset``: ``rst_n`` asserted with ``dec_valid`` high in mid-traffic, no transfer taken, and a transfer
+       in the first cycle after reset ends.
+   * - R6
+     - Spare groups on a 35 um grid miss the 25 um reach (a grid centre is 24.75 um from a node, plus the 5.2 um
+       group length and a node moved off a macro), and ASAP7 has no mux cell.
+     - serious
+     - Grid pitch at most 25 um, mux as AO22x1 with INVx1, about 2.1 um2 a group for 1.5% of a slice's cell
+       area, reach measured to the farthest cell of the nearest complete group.
+     - Floorplan check on every placed level, seen to fail once on a case with one group removed.
+   * - R7
+     - A flagged hit copies its register into a second latch and evicts another value, so each bank holds in effect
+       one distinct value. With one latch per bank, a pair that reads the only latch has nowhere to load.
+     - minor
+     - A flagged hit keeps its latch and marks it most recently used, and no other latch loads. A load that would
+       overwrite a latch hit by the same issue is skipped.
+     - ``reuse``: a reuse loop over consecutive operations, latch hits compared with the reference model. The
+       message model with one and two latches per bank.
+   * - R8
+     - Scan chains stitched by location join ``ring_clk`` and ``clk`` flops, leaving untimed or hold-critical
+       crossings in shift.
+     - minor
+     - ``ring_clk`` flops go in chains of their own.
+     - Scan shift simulation through every chain, and the floorplan check (one clock per chain).
+   * - R9
+     - A 16 um spine is a channel between facing slices and breaks the 12 um limit.
+     - minor
+     - Spine 12 um high, die about 728 x 148 um.
+     - Floorplan check, which measures every gap between slices, the spine included.
+   * - R10
+     - With the load/store band closing M6 over the macros, the slice's 1% IR share passes only if the M5 straps
+       over each macro carry its 3 mW. The stock strap pattern reads 1.1% to 4.4%.
+     - minor
+     - M5 straps over the macros are sized for the macro current.
+     - Slice sign-off ``ir`` item at 1%.
+   * - R11
+     - Warp 4 reads r4 with a reuse flag and loads latch 0 of bank 0. Warp 0 then issues an operation that reads r4
+       with a reuse flag and writes r4. With one latch per bank its load takes latch 0, and step 3 drops it. If
+       "dropped" leaves latch 0 with its old tag (warp 4, r4) while the slices load warp 0's r4 into it, the next
+       warp 4 read of r4 hits and returns warp 0's data.
+     - serious
+     - The Cavern-RF interface, section Reuse latches, now states it. A dropped load leaves the latch's tag and
+       data as they were, the slices get no load bit for it, and the least recently used order stays as after
+       step 1.
+     - ``reuse`` replays the case. ``messages.m`` fails on it when the tag is kept while the slices load the data,
+       and both models pass with the interface's rule.
+   * - R12
+     - Slice 0 writes r3 of warp 1 in cycle n and slice 7 writes it in cycle n+3, with the release in cycle n. A
+       reader issues at edge n+2 and slice 7 reads the entry at edge n+4, the edge of its write, so it returns the
+       old lanes.
+     - serious
+     - The interface, section Scoreboard, now states that a release must come in the same cycle as the last of
+       the eight slices' writebacks of that register or later.
+     - ``workload`` spreads the writebacks of one result over slices and cycles and releases at the earliest legal
+       cycle.
+   * - R13
+     - Warp 1 issues an operation writing r3 just before a core reset. After reset warp 1 issues another writer of
+       r3, and the execution pipes, which were not reset, now release the first one. The pending bit clears early
+       and a reader gets the old value.
+     - serious
+     - The interface, section Scoreboard, now states that after a core reset the execution pipes must not release
+       a register for an operation issued before the reset. It names the release only. A late writeback of such an
+       operation would still be written from cycle a+5, and the interface does not yet forbid it.
+     - ``core_reset`` with operations in flight. The bench drops its in-flight results at the reset.
+   * - R14
+     - Bundles taken by the slices at edges c-1 and c still load the operand registers at edges c+1 and c+2 of a
+       core reset, so ``opd_data`` changes while ``iss_valid`` is 0. The interface listed the operand registers as
+       kept.
+     - minor
+     - The interface, section Core reset, now states that bundles already in the slices still load the operand
+       registers at edges c+1 and c+2, with ``iss_valid`` 0. No design change.
+     - ``core_reset``, which compares ``opd_data`` only when ``iss_valid`` is 1.
+   * - R15
+     - A release of warp 2's r6, which is not pending, comes in cycle n, and warp 2 issues a writer of r6 at edge
+       n+1. The interface left open whether the set or the clear wins.
+     - minor
+     - The set at the issue edge wins, matching "releasing a register that is not pending changes nothing". The
+       interface, section Scoreboard, now states it.
+     - ``workload`` sends releases of registers that are not pending at issue edges.
+   * - R16
+     - A ``CLEAR`` write produces the ``stat_clear`` pulse in the same ``clk`` cycle as a bank collision. The
+       interface left open whether the collision bit ends set.
+     - minor
+     - A set at the same edge wins, so a collision is never lost. The interface, section Writeback, now states it.
+     - ``wb_collision``.
+   * - R17
+     - The decoder sends a second operation for warp 3 while ``dec_free[3]`` is 0, and warp 3's first operation
+       issues at the edge that accepts it. The interface left open whether the bit ends 0 or 1.
+     - minor
+     - Clear wins, because an operation of warp 3 is still in the queue. The interface, section Outcomes where
+       requests meet, now states it.
+     - ``head_of_line``.
+   * - R18
+     - The spine carries about 230 wires on 437 tracks only if its M6 is free, but the plan also keeps M6 clear in
+       the channels between slices. Without M6 the spine has 250 M4 tracks for 230 wires.
+     - minor
+     - The load/store band runs along the slice rows and never crosses the spine, so M6 is kept clear only over the
+       band and in the channels along it. The spine's M6 carries the bundle.
+     - Floorplan check (routing layers and blockages).

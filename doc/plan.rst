@@ -1,0 +1,519 @@
+Cavern-RF plan
+==============
+
+Cavern-RF is the dual-issue warp scheduler and lane-sliced register file of one GPU processing block, in ASAP7 at
+900 MHz. A scheduler at the west end of a horizontal spine holds one decoded operation for each of 16 warps, picks up
+to two ready warps per cycle and broadcasts their read plan along the spine. Eight identical lane slices (module
+``rf_slice``, instances ``u_slice0`` to ``u_slice7``) each hold four of the 32 lanes of the 64 KB register file in
+eight 128x64 two-port macros, and return six 128-bit operands per cycle at their outward edges. The top module is
+``cavern``. What is seen at the ports and in the ring registers is given in the Cavern-RF interface, and this plan
+does not repeat it.
+
+Design
+------
+
+The spine head takes decoded operations into a two-entry input queue and from there into the warp buffers. The
+scoreboard (16 warps by 32 registers), the age matrix and the reuse-latch tags sit beside the buffers, so that the
+select loop reads all of them in one cycle. The select loop picks the two oldest ready warps, counts their bank
+reads after latch hits, and loads the issue register at the end of the cycle. The issue register drives the bundle
+along the spine to the input registers of all eight slices in the next cycle.
+
+Register r of warp w is in bank ``(r + w) mod 4``, entry ``8w + r/4``. The swizzle spreads the same register of
+neighbouring warps over different banks, so two warps running the same code often fit as a pair. For example warp 2
+reading r5 and r7 uses banks 3 and 1, while warp 3 reading r5 and r7 uses banks 0 and 2, and the pair fits. Reading
+r5 and r6, the same two warps meet in bank 0 and issue one at a time unless a latch holds one of the registers.
+
+A slice is bit-sliced per 32-bit lane. Bank b has two macros, local lanes 0 and 1 in the low one and 2 and 3 in the
+high one, with each lane a mask group of the macro's write mask. Each bank has ``REUSE_PER_BANK`` reuse latches of
+128 bits, each behind its own clock gate. The parameter is set in ``cavern_pkg`` and is 3 in this design. The slice
+synthesized to 7,219 cells with one latch a bank, 9,381 with two and 12,303 with three, against the planning
+estimate of 24,000, and three comes nearest. The crossbar feeds six operand registers from 4 banks and 12 latches,
+and the operand registers drive ``opd_data`` directly.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - work
+   * - D0
+     - spine head
+     - ``dec_op`` registered at the west edge into the input queue
+   * - D1
+     - spine head
+     - queue head written into its warp buffer when that buffer is empty
+   * - P
+     - spine head
+     - select loop: pick, fit check, scoreboard and latch-tag update, issue register loaded at the end of P
+   * - P+1
+     - spine
+     - bundle broadcast into the input registers (stage A) of all eight slices
+   * - P+2
+     - slice
+     - stage A drives the macro read addresses, sampled at the end of P+2
+   * - P+3
+     - slice
+     - macro read data and latches through the crossbar into the operand registers
+   * - P+4
+     - slice edge
+     - operands on ``opd_data``, aligned ``iss_*`` from three register stages after the issue register
+
+An instruction that reads one bank two or three times is sent as two or three bundles through the issue register,
+one cycle apart, so its last operand leaves at most five cycles after issue. Every slice receives the bundle in P+1,
+and the far slices gain no stage. A writeback is registered at the slice edge and written at the next edge. A
+release in the same cycle as its writeback clears the pending bit one edge later, so the earliest dependent read
+reaches the bank three edges after the write.
+
+Cycle budgets
+^^^^^^^^^^^^^
+
+The period is 1,111 ps. At SS (0.63 V, 100 C) with 5% OCV, a register-to-register stage has about 870 ps for logic
+and wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 1,111
+   * - setup uncertainty
+     - -30
+   * - OCV, 5% of the clock path and data path
+     - -56
+   * - clock to Q of the launching flop
+     - -90
+   * - setup of the capturing flop
+     - -65
+   * - available for logic and wire
+     - 870
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - logic and wire at SS
+     - margin
+   * - P, select loop (pick of 16, fit check of the pair, tag update, grant gate)
+     - about 830 ps
+     - about 40 ps
+   * - P+1, broadcast of about 630 um with repeaters
+     - about 400 ps
+     - about 470 ps
+   * - P+3, macro read (240 ps derated clock to output) and crossbar (about 150 ps)
+     - about 390 ps
+     - about 570 ps, because the macro's clock to output stands in for a flop's 90 ps
+
+At placement with ideal clocks and estimated wires, run 3 (commit ``fa7e340``) has +70.4 ps of setup slack at SS
+in the slice and +71.0 ps in the top, where the worst paths are the select loop's ready-vector logic. Clock trees
+and routing are still to come.
+
+The select loop is the narrow path and holds nothing that the steppings need. Each slot's grant ends in one gate,
+raw grant AND NOT hold, and the second slot's hold is a net of its own, driven by a duplicate of the registered
+stall. The B0 single-issue mask goes onto that net, which starts at a flop and has hundreds of picoseconds of slack.
+
+Slice port budgets
+^^^^^^^^^^^^^^^^^^
+
+The slice's port budgets are the top's die-pin budgets moved by the top's port buffer and the few microns of wire to
+the slice pin, about 45 ps each way. The bundle comes from the issue register across the spine (about 70 ps clock to
+Q and 400 ps of repeated wire to the farthest slice), and the top is granted 650 ps for it. The other spine signals
+come from or go to spine flops whose distance to the slice is the top's choice. The time left in the slice is after
+the 30 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice port
+     - source of the budget
+     - constraint at the slice pin
+     - left inside the slice
+   * - ``wb_*``
+     - top input delay 555 ps, plus buffer and wire
+     - input delay 600 ps
+     - 481 ps to the writeback registers
+   * - ``opd_data``
+     - top output delay 610 ps, plus buffer and wire
+     - output delay 660 ps
+     - 421 ps from the operand registers
+   * - ``bnd_*``
+     - issue register across the spine
+     - input delay 650 ps
+     - 431 ps to stage A
+   * - ``rst_n``, ``stat_clear``, ``scan_in``, ``scan_en``
+     - spine flop, as the bundle
+     - input delay 650 ps
+     - 431 ps
+   * - ``stat_collision``, ``scan_out``
+     - to the spine synchronizer or along the spine to the west edge
+     - output delay 800 ps
+     - 281 ps
+
+In ``shift`` mode every slice port has 4,500 ps both ways, the top's 4 ns at the die pins and up to 500 ps along the
+spine. Minimum delays are 0 at both levels.
+
+Every slice port lands on or leaves a register at the edge, so no path crosses the boundary with logic on both
+sides.
+
+Floorplan
+---------
+
+Sizes
+^^^^^
+
+The flow sizes the slice core from the synthesized area of its cells and its eight macros (``fakeregfile_128x64``,
+8.36 x 33.6 um, 2,247 um2 in all) at a target utilization of 48%. The figures below come from run 3 at commit
+``fa7e340``. The top's cell counts include neither the slices nor their macros, and the eight slices and the top
+together hold about 118,000 synthesized cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice (``rf_slice``)
+     - top (``cavern``)
+   * - synthesized cells
+     - 12,207
+     - 20,228
+   * - placed cells, with buffers, taps, spares and scan
+     - 14,775
+     - 34,463
+   * - outline (um)
+     - 157.248 x 63.720
+     - 719.712 x 143.640
+   * - placed utilization
+     - 47.8%
+     - --
+   * - setup slack at SS after placement, ideal clocks
+     - +70.4 ps
+     - +71.0 ps
+
+The slice is 236 rows of 0.27 um high.
+
+Each lane-pair half of the slice places its four macros upright along the inward side as two facing pairs, pins
+toward a 9 um channel that holds the address, write and hold-buffer logic. One pair with its channel is 25.7 um
+wide, so a half needs about 52 um of its 78.6 um. The macros fill 33.6 um of the 63.72 um height, and the crossbar,
+latches and operand registers fill the outward half under the pins they serve. The core's load/store return bus
+takes a band of one third of the slice height (21.2 um) of M6 over the macro row. It is M6 blockage in the slice and
+open M6 in the slice's LEF.
+
+Pins
+^^^^
+
+The outward long edge carries ``opd_data`` and ``wb_*`` on M5, above the lanes they serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+   * - ``opd_data``, 6 x 128
+     - 768
+   * - ``wb_*``, 2 x (valid 1, warp 4, reg 5, mask 4, data 128)
+     - 284
+   * - total
+     - 1,052
+
+M5 has a 48 nm pitch, so the 157.248 um edge has 3,276 tracks. Putting pins on every third track gives 1,092 places
+for the 1,052 pins, and leaves two tracks of three for the wires that leave the pins. The inward edge carries the
+bundle, clock, reset, scan and ring-node wires (about 90 pins) on M4.
+
+Die outline
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - parts
+     - um
+   * - width
+     - spine head 57.888, four slices of 157.248, three channels of 10.8, east edge 0.432
+     - 719.712
+   * - height
+     - edge 2.16, north slice row 63.72, spine 11.88, south slice row 63.72, edge 2.16
+     - 143.640
+
+The spine head is sized from the top's synthesized cell area at 50% density, with 30% added for timing repair and
+the scan flops, and is never narrower than 40 um. The spine is 12 um nominal and is cut to 11.88 um so that the north
+row stays on the placement grid. The east slices end at the core edge, so that no strip of rows too thin for a spare
+group is left.
+
+The north row R0 and the south row MX mirror each other about the spine, so every slice's outward edge faces a die
+edge at 2.16 um and the die's ``opd_`` and ``wb_`` pins stand directly outside the slice pins. The channels of 10.8 um
+and the 11.88 um spine meet the 12 um limit between slices. The spine carries about 230 horizontal wires (bundle to
+both rows, ring, reset pipeline, status) on 247 M4 and 185 M6 tracks. The load/store band runs along the slice rows
+over the macros and does not cross the spine, so the spine's M6 is free. The top keeps M6 clear over the band and in
+the channels between slices along the band. The west edge carries about 420 control, ring and scan pins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func``
+     - ``shift``
+     - reaches
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - spine head, spine, every slice
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - ring master and ring nodes in the spine only
+
+The two clocks are asynchronous. Slices run on ``clk`` alone because the ring nodes that serve them stand in the
+spine. Single bits cross through two-flop synchronizers, ``WARP_EN`` crosses with a handshake and the counters with a
+snapshot handshake. In ``shift`` both clocks run at 10 ns with ``scan_en`` at 1. Setup uncertainty is 30 ps and hold
+uncertainty 8 ps in both modes. Hold is checked at FF as well as SS.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer, the only flops with an asynchronous clear because
+ASAP7 scan flops have none. ``rst_n`` then goes through two pipeline flops along the spine and the slice's own local
+reset flop, so every slice sees it at the same edge. A core reset alone empties the queue, buffers, scoreboard, age
+and issue register, invalidates the latch tags and keeps ring configuration. A ring reset alone restores ``CTRL``
+and ``WARP_EN`` while the core keeps issuing. The cycle-by-cycle behaviour is in the Cavern-RF interface, section
+Resets.
+
+Power
+-----
+
+Slices have M1 and M2 rails with M5 and M6 straps, and their M6 straps are the slice's power pins. M6 is closed over
+the macros by the load/store band, so the M5 straps above each macro carry its current and are sized for it. The top
+adds M7, M8 and M9 straps, reaches the slices' M6 from M7, and is fed at points on M9 50 um apart in both directions
+for each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - macros, 64 x 3 mW
+     - 192 mW
+   * - block total, macros and cells
+     - about 0.3 W
+   * - static IR drop limit per rail
+     - 3%
+   * - top share
+     - 2%
+   * - slice share
+     - 1%
+
+The drops of the two levels add at a macro, so the 3% is shared out and each level is signed off against its own
+share. The macro figure is a fixed count for a model without power data, and the totals are estimates.
+
+Spare cells
+-----------
+
+Spare groups stand on a grid of at most 25 um pitch at each level, placed after global placement with inputs tied
+and ``dont_touch`` set, and each level's groups make at least 1.5% of its cell area. ASAP7 has no mux cell, so a
+mux is an AO22x1 with an INVx1 on its select. The reach of 25 um is measured to the farthest cell of the nearest
+complete group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in one group
+     - area (um2)
+   * - 2 x INVx2
+     - 0.117
+   * - 3 x NAND2x1, 3 x NOR2x1
+     - 0.525
+   * - 2 muxes (AO22x1 and INVx1)
+     - 0.350
+   * - 3 x SDFHx1
+     - 1.094
+   * - TIEHIx1, TIELOx1
+     - 0.087
+   * - group
+     - 2.17
+
+Groups must also lie within 25 um of the second grant's hold gate and of every reuse-latch clock gate. After
+placement in run 3 the slice's groups make 1.88% of its cell area with a worst reach of 21.5 um, and the top's make
+2.44% with a worst reach of 18.6 um.
+
+Scan
+----
+
+Plain flops are swapped for their scan twins after the floorplan, and chains are stitched by location after global
+placement. A chain holds at most 1,500 flops, flops of one clock only, and never ends on the first stage of a
+synchronizer. Clock gates take ``scan_en`` on SE. Every slice chain starts and ends on a spine-head register (48
+flops in all), so that the slice's scan ports meet their ``func`` budgets like the other spine signals. The chain
+lengths are from run 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - where
+     - flops per chain
+   * - 3 in each slice (0 to 23)
+     - ``clk`` flops of the slice, with a spine-head register at each end
+     - 929 to 930
+   * - 4 (24 to 27)
+     - ``clk`` flops of the top: buffers, queue, issue register, ``iss_*`` stages, scoreboard, age, tags
+     - 1,025 to 1,026
+   * - 1 (28)
+     - ``ring_clk`` flops
+     - 404
+
+Respin B0
+---------
+
+Stepping A0 ships without two changes, and B0 adds them in metal only, each with at most 30 spare gates. No cell is
+added or moved and every layer below M1 matches A0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - gates
+   * - the reuse latches' clock-gate enables gain the stage-B stall bit, so a stalled bundle no longer reloads them
+     - every slice, at its 4 x ``REUSE_PER_BANK`` clock gates
+     - a NOR2 per clock gate, 12
+   * - ``CTRL.FORCE_SINGLE``, already synchronized into ``clk`` in A0, is ORed into the second grant's hold net
+     - top, beside the select loop
+     - NOR2 and INV, 2
+
+The latch enable comes from the stage-B latch-load flop, and the ASAP7 scan flop has only a QN output, so a NOR2 of
+that QN net and the stage-B stall bit gives ``lat_ld AND NOT stall`` with no inverter. Both changes are scripts on
+A0's routed database, proved equivalent to the B0 RTL (a patch in eco/) and signed off again. A0 and B0 give the
+same values at every port except with ``FORCE_SINGLE`` set.
+
+Model checking
+--------------
+
+The ordering rules of the register file are model-checked in Murphi ahead of the scheduler RTL. Both models use the
+smallest configuration in which requests collide: warps 0 and 4 with registers 0 and 4, so all four registers are in
+bank 0 and every pair of reads meets in one bank unless a latch serves one of them. Only bank 0 is modelled. Two
+sources (A and B) give multi-read operations of two bundles.
+
+The models run with one and two latches per bank, not with the design's three. One latch is the smallest size at
+which a load must evict a live tag, and at which an issue that hits the only latch loads nothing. Two is the smallest
+at which the victim must skip a latch hit by the same issue and the least recently used order decides between two
+live tags. Every latch rule therefore shows at one or two, and a third latch only adds another tag of the same kind.
+``make model`` runs both models at both sizes with four threads and fails on an error trace or on a run longer than
+five minutes.
+
+``messages.m`` works at the level of messages. Bundles and writebacks reach the banks through one ordered queue of
+two entries, which stands for the timing rule that a write lands three edges before the first read it enables. A
+release goes straight to the scoreboard, and only after its writeback has been sent. The scheduler issues atomically,
+and A0's stalled copies of a held bundle enter the queue as messages of their own. Any message that its receiver does
+not expect is an error.
+
+``select_pipeline.m`` steps one rising edge per rule, with the inputs of the cycle as the rule's parameters. It holds
+the warp buffers, age matrix, scoreboard with its registered release, latch tags and least recently used order, the
+issue register and the waiting extra bundle, the registered stall, slice stages A and B with the macro read data, the
+latches, the operand registers and the registered writeback. It has only the stall and the same-edge rule that the
+interface states (a read and a write of one entry at one edge read the old value).
+
+Data is not stored. Every copy of a register (macro read data, latch, operand register) carries the register it came
+from and a stale bit, which is set when the copy was read while a write to that register was still on its way, or
+when such a write lands later. This sees every missed or early read without multiplying the states by the data. A
+latch whose tag is invalid, with no load or hit for it on its way, has its copy cleared, because nothing can read it
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - how it is checked
+   * - ownership
+     - invariant: a valid tag whose load is not on its way names the register that the latch holds, the copy is not
+       stale, and that register is not pending
+   * - data
+     - no operand that leaves with ``iss_valid`` is stale
+   * - order
+     - a release finds its register pending, a latch hit finds the named register in the latch, and no second write
+       of a register is in flight
+   * - deadlock
+     - the checker's own deadlock detection, and the invariant that every pending register has its writer on the way,
+       so the release that a waiting warp needs will come
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - latches per bank
+     - states
+     - time
+     - result
+   * - ``messages.m``
+     - 2
+     - 1,417,312
+     - 66 s
+     - pass
+   * - ``messages.m``
+     - 1
+     - 111,044
+     - 5 s
+     - pass
+   * - ``select_pipeline.m``
+     - 2
+     - 1,376,328
+     - 192 s
+     - pass
+   * - ``select_pipeline.m``
+     - 1
+     - 207,774
+     - 30 s
+     - pass
+
+Times are wall-clock with four threads on a shared machine and vary with its load. The two-latch pipeline run has
+taken from 104 s to 192 s, which leaves it the least margin to the limit.
+
+Dropped latch load
+^^^^^^^^^^^^^^^^^^
+
+Step 3 of the latch update drops a load whose register is a destination of the same issue. The interface keeps the
+victim's tag, its data and its place in the order, and the slices get no load bit. Both models follow that rule. A
+copy of ``messages.m`` with the inconsistent reading, in which the tag is kept while the slices load the new data,
+fails the ownership invariant with one latch per bank after 10,861 states, in under a second. Its trace is the
+case that the ``reuse`` test replays:
+
+1. Warp 4's operation reads r4 with a reuse flag. It issues at edge n and loads latch 0 of bank 0 with tag (4, r4).
+2. Warp 0's operation reads r4 with a reuse flag and writes r4. Both operations read bank 0, so they cannot pair, and
+   it issues alone at edge n+1. Its source misses, latch 0 is the victim, and step 3 drops the load.
+3. Under the interface's rule latch 0 keeps tag (4, r4) and warp 4's data. Under the inconsistent reading the slices
+   load latch 0 with warp 4's r4 at edge n+3 and with warp 0's r4 at edge n+4, while the tag still says (4, r4).
+4. Warp 4's next read of r4 hits latch 0. It returns warp 4's value under the interface's rule and warp 0's value
+   under the inconsistent reading.
+
+The testbench gives warp 0's r4 and warp 4's r4 different values and checks the third operation's operand.
+
+Left out
+^^^^^^^^
+
+Both models leave out the input queue, the ring, resets, ``WARP_EN``, ``FORCE_SINGLE``, source C and three-bundle
+operations, lanes and masks, the other seven slices, the second result port and the collision rule. To keep each run
+under five minutes, only source A carries a reuse flag (two flagged sources missing in one bank are left to the
+``reuse`` test), source B names a register other than A's, and one write is in flight at a time. A release and an
+issue therefore never meet on one pending bit, and a release that must wait for the last of several slices'
+writebacks is left to the ``workload`` test. In ``messages.m`` a warp gets its next operation only after the slice
+has taken its last bundle, and a stall is raised only while a bundle is held.
+
+``select_pipeline.m`` leaves out more:
+
+* A reuse flag comes only on an operation that writes nothing, so the dropped load is checked in ``messages.m``
+  alone.
+* The release comes in the same cycle as its writeback, its tightest case.
+* The decoder writes straight into an empty buffer, two edges after the warp's issue at the earliest as through the
+  input queue, but not while the warp's bundles wait in the issue register.
+* ``dsp_stall`` rises only in a cycle in which the issue register holds the first bundle of a multi-read operation,
+  or in which a ready operation carries a reuse flag. A stall can therefore hold the second bundle of a multi-read
+  operation or a bundle that loads a latch, and once up it lasts any number of cycles. A stall that first catches a
+  single or dual issue without a latch load is not explored. Before this cut the two-latch run had reached about
+  3.7 million states at the five-minute limit without finishing.
+
+B0 differs from A0 only in the stalled latch reload, which the A0 runs cover as the harder case. The four-cycle
+stall lead is fixed by the pipeline's structure in ``select_pipeline.m`` and is not a property the model can break,
+so the ``stalls`` test checks it instead.
