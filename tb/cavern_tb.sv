@@ -183,11 +183,20 @@ module cavern_tb;
   bit        offer_held = 0;
   bit        req_rst_low = 0;
   bit        req_rst_high = 0;
+  bit        rst_pulse = 0;
   longint    rst_fall_cycle = -1;
   longint    rst_rise_cycle = -1;
   real       core_rst_change_time = 0;
   longint    unforced_sends = 0;
   longint    forced_sends = 0;
+
+  // core reset aimed at the grant of a three-read operation
+  bit        aim_armed = 0;
+  int        aim_delay = 0;
+  int        aim_low = 0;
+  bit        aim_stall = 0;
+  longint    aim_fall = -1;
+  longint    aim_rise = -1;
 
   // history for the checks that look back
   logic [6143:0] opd_prev;
@@ -503,6 +512,14 @@ module cavern_tb;
     end
   endfunction
 
+  // the scheduler is free and its first pick at the coming edge reads one bank three times
+  function automatic bit multi_grant_due();
+    selection sel;
+    if (!rst_n || !m.sync2 || m.stall_q || m.extra.size() > 0) return 0;
+    sel = m.select(m.warp_en, m.force_single);
+    return sel.any && sel.multi && sel.v0.max_reads == 3;
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
   // One clk cycle: settle the model for the edge just passed, check, then drive this cycle
   task automatic clk_cycle();
@@ -557,6 +574,22 @@ module cavern_tb;
     end
     schedule_writebacks();
 
+    if (aim_armed && multi_grant_due()) begin
+      aim_armed = 0;
+      aim_fall = cyc + aim_delay;
+      if (aim_stall) stall_at[cyc] = 1;
+    end
+    if (aim_fall == cyc) begin
+      aim_fall = -1;
+      req_rst_low = 1;
+      rst_pulse = aim_low == 0;
+      if (aim_low > 0) aim_rise = cyc + aim_low;
+    end
+    if (aim_rise == cyc) begin
+      aim_rise = -1;
+      req_rst_high = 1;
+    end
+
     // this cycle's inputs
     if (req_rst_low) begin
       req_rst_low = 0;
@@ -574,6 +607,19 @@ module cavern_tb;
       wb_jobs.delete();
       rel_jobs.delete();
       quiet_until = cyc + 8;
+
+      // rst_n rises again ahead of the next edge, so edges c and a coincide
+      if (rst_pulse) begin
+        rst_pulse = 0;
+        fork
+          begin
+            #(period_ns * 0.3);
+            rst_n = 1;
+            rst_rise_cycle = rst_fall_cycle;
+            core_rst_change_time = $realtime;
+          end
+        join_none
+      end
     end else begin
       if (req_rst_high) begin
         req_rst_high = 0;
@@ -607,6 +653,7 @@ module cavern_tb;
     bit [7:0] header;
     bit [15:0] data;
     int        gap;
+    int        lead;
   } frame_t;
 
   typedef struct {
@@ -625,9 +672,17 @@ module cavern_tb;
   bit        ring_junk = 0;
   ring_model rm = new();
   int        snap_state = 0;
-  real       snap_t0 = 0;
+  real       snap_from = 0;
+  real       snap_to = 0;
   real       snap_t1 = 0;
+  longint    snap_k = 0;
+  bit        snap_fresh = 0;
+  int        snap_replies_due = 0;
   bit        snap_reply_wait = 0;
+  bit        copy_known[2] = '{1, 1};
+  bit [15:0] copy_value[2] = '{0, 0};
+  bit        prev_known[2] = '{1, 1};
+  bit [15:0] prev_value[2] = '{0, 0};
   longint    frames_sent = 0;
   bit        ring_trace = 0;
   longint    replies_seen = 0;
@@ -662,9 +717,20 @@ module cavern_tb;
       warp_window = 1;
     end
     if (reply.snapshot) begin
+      real t_edge = $realtime + ring_period_ns / 2.0;
+      bit  in_flight = snap_state == 1 || (snap_state == 2 && t_edge < snap_t1);
+      if (!in_flight) begin
+        snap_from = t_edge;
+        prev_known = copy_known;
+        prev_value = copy_value;
+      end
+      snap_fresh = !in_flight;
+      snap_to = t_edge + 4 * ring_period_ns;
+      snap_k = rk + 1;
       snap_state = 1;
-      snap_t0 = $realtime;
+      snap_replies_due++;
       snap_reply_wait = 1;
+      copy_known = '{0, 0};
     end
     if (reply.clear) begin
       m.collision[reply.slice] = 0;
@@ -678,6 +744,22 @@ module cavern_tb;
     foreach (count_hist[i])
       if (count_hist[i].t <= t) value = dual ? count_hist[i].dual : count_hist[i].issue;
     return value;
+  endfunction
+
+  // The counters are captured as the request reaches clk: the frame takes two ring_clk edges to reach
+  // the scheduler node, the request one more, then a two-flop synchronizer on clk. Four ring_clk
+  // cycles after the last byte of the SNAP frame bound that from above.
+  function automatic bit snap_window_holds(int i, bit [15:0] data);
+    int unsigned low = count_at(snap_from, i);
+    int unsigned high = count_at(snap_to, i);
+    return 16'(data - 16'(low)) <= 16'(high - low);
+  endfunction
+
+  function automatic void snap_window_mismatch(int i, bit [15:0] data);
+    int unsigned low = count_at(snap_from, i);
+    int unsigned high = count_at(snap_to, i);
+    mismatch($sformatf("ring %s", i ? "DUAL_COUNT" : "ISSUE_COUNT"),
+             $sformatf("%0d..%0d", low % 65536, high % 65536), $sformatf("%0d", data));
   endfunction
 
   function automatic void reply_done(logic [7:0] header, logic [15:0] data, longint k_first);
@@ -698,22 +780,32 @@ module cavern_tb;
       RING_STATUS: begin
         value = {14'b0, 1'b0, !rst_n};
         if (core_rst_change_time > e.t_last - settle) care[0] = 0;
-        if (snap_state == 1 || (snap_state == 2 && e.t_last < snap_t1 + ring_period_ns)) care[1] = 0;
+        if (snap_state == 1 || (snap_state == 2 && e.t_last < snap_t1 + ring_period_ns)) begin
+          if (snap_fresh && e.k_last > snap_k && e.k_last <= snap_k + 3) value[1] = 1;
+          else care[1] = 0;
+        end
       end
       RING_ISSUE_COUNT, RING_DUAL_COUNT: begin
-        bit dual = e.kind == RING_DUAL_COUNT;
-        if (snap_state == 0) begin
-          value = 0;
-        end else if (snap_state == 2 && e.t_last >= snap_t1 &&
-                     !(core_rst_change_time >= snap_t0 && core_rst_change_time <= snap_t1)) begin
-          int unsigned low = count_at(snap_t0, dual);
-          int unsigned high = count_at(snap_t1, dual);
-          if (16'(data - 16'(low)) > 16'(high - low))
-            mismatch($sformatf("ring %s", dual ? "DUAL_COUNT" : "ISSUE_COUNT"),
-                     $sformatf("%0d..%0d", low % 65536, high % 65536), $sformatf("%0d", data));
-          care = 0;
-        end else begin
-          care = 0;
+        int    i = e.kind == RING_DUAL_COUNT;
+        bit    unsure = core_rst_change_time >= snap_from - 4 * period_ns && core_rst_change_time <= snap_to;
+        care = 0;
+        if (snap_state == 0 || (snap_state == 2 && e.t_last >= snap_t1)) begin
+          if (copy_known[i]) begin
+            value = copy_value[i];
+            care = 16'hFFFF;
+          end else begin
+            if (!unsure && !snap_window_holds(i, data)) snap_window_mismatch(i, data);
+            copy_known[i] = 1;
+            copy_value[i] = data;
+          end
+        end else if (snap_fresh && e.k_last <= snap_k + 3) begin
+          // ahead of the acknowledge, which needs two ring_clk flops on its way back
+          if (prev_known[i]) begin
+            value = prev_value[i];
+            care = 16'hFFFF;
+          end
+        end else if (!(prev_known[i] && data == prev_value[i]) && !unsure && !snap_window_holds(i, data)) begin
+          snap_window_mismatch(i, data);
         end
       end
       RING_COLLISION: begin
@@ -731,10 +823,13 @@ module cavern_tb;
     // windows that start from the reply
     if (e.header == 8'h81) warp_commit_at = $realtime + 8 * ring_period_ns + 3 * period_ns;
     if (e.header == 8'h80) force_commit_at = $realtime + 5 * period_ns;
-    if (e.header == 8'h83 && snap_reply_wait) begin
-      snap_t1 = $realtime + 8 * ring_period_ns;
-      snap_state = 2;
-      snap_reply_wait = 0;
+    if (e.header == 8'h83 && snap_replies_due > 0) begin
+      snap_replies_due--;
+      if (snap_replies_due == 0) begin
+        snap_t1 = $realtime + 8 * ring_period_ns;
+        snap_state = 2;
+        snap_reply_wait = 0;
+      end
     end
   endfunction
 
@@ -761,7 +856,7 @@ module cavern_tb;
           f = tx_q.pop_front();
           ring_busy = 1;
           pos = 0;
-          gap = 0;
+          gap = f.lead;
         end
       end
       if (!ring_busy) continue;
@@ -791,7 +886,9 @@ module cavern_tb;
       @(negedge ring_clk);
       if (ring_trace) $display("ring %0d in %b %h out %b %h", rk, ring_in_valid, ring_in, ring_out_valid, ring_out);
       if (ring_quiet > 0 || !ring_rst_n) begin
-        if (ring_quiet > 0 && ring_out_valid !== 1'b0)
+        // At power-up the reset reaches the output register only at the second ring_clk edge, through
+        // the synchronizer, so the first edge is not judged.
+        if (ring_quiet > 0 && rk > 1 && ring_out_valid !== 1'b0)
           mismatch("ring_out_valid during ring reset", "0", $sformatf("%b", ring_out_valid));
         count = 0;
         continue;
@@ -828,11 +925,12 @@ module cavern_tb;
     repeat (n) @(negedge ring_clk);
   endtask
 
-  function automatic void ring_frame(bit write, int node, int rg, bit [15:0] data, int gap = 0);
+  function automatic void ring_frame(bit write, int node, int rg, bit [15:0] data, int gap = 0, int lead = 0);
     frame_t f;
     f.header = {write, 4'(node), 3'(rg)};
     f.data = data;
     f.gap = gap;
+    f.lead = lead;
     tx_q.push_back(f);
   endfunction
 
@@ -1008,6 +1106,29 @@ module cavern_tb;
     ring_frame(0, 3, 0, 0);
     ring_frame(0, 0, 2, 0);
     ring_wait();
+
+    // Short resets aimed at the grant of a three-read operation or just after it, some with the
+    // bundle stalled, while traffic runs on. Pulse lengths: between two edges, one and three edges.
+    begin
+      int delay[6] = '{0, 1, 1, 0, 1, 0};
+      bit stall[6] = '{0, 1, 0, 0, 1, 0};
+      int low[6] = '{0, 0, 0, 1, 1, 3};
+      multi_pct = 50;
+      traffic = 1;
+      for (int v = 0; v < 6; v++) begin
+        aim_delay = delay[v];
+        aim_stall = stall[v];
+        aim_low = low[v];
+        aim_armed = 1;
+        send(make_op(14, 1, 3, reg_in_bank(14, v % 4, 1), reg_in_bank(14, v % 4, 4), reg_in_bank(14, v % 4, 6)));
+        wait_cycles(80);
+        if (aim_armed || aim_fall >= 0 || aim_rise >= 0) fail("no three-read grant to aim the core reset at");
+      end
+      traffic = 0;
+      multi_pct = -1;
+      wait_idle();
+    end
+
     ring_snapshot();
     ring_frame(1, 0, 1, 16'hFFFF);
     ring_frame(1, 0, 0, 16'h0000);
@@ -1031,6 +1152,39 @@ module cavern_tb;
     ring_cycles(6);
     ring_frame(1, 9, 2, 16'h1234, 3);
     ring_cycles(2);
+    ring_reset_pulse(6.73 * ring_period_ns);
+    ring_frame(0, 0, 1, 16'hAAAA);
+    ring_frame(0, 0, 0, 16'h5555);
+    ring_frame(1, 12, 5, 16'hBEEF);
+    ring_wait();
+    wait_cycles(400);
+    traffic = 0;
+    wait_idle();
+    if (m.out_dec_free() !== 16'hFFFF) fail("warp 7 did not issue after the ring reset");
+    ring_snapshot();
+
+    // A ring reset over a single edge while the snapshot request stands toggled, then a SNAP as
+    // the first frame after it
+    traffic = 1;
+    wait_cycles(50);
+    ring_cycles(1);
+    ring_reset_pulse(0.3 * ring_period_ns);
+    ring_frame(1, 0, 3, 16'(rnd()));
+    ring_frame(0, 0, 5, 0);
+    ring_frame(0, 0, 2, 0);
+    ring_wait();
+    ring_cycles(4);
+    ring_frame(0, 0, 4, 0);
+    ring_frame(0, 0, 5, 0);
+    ring_frame(0, 0, 2, 0);
+    ring_wait();
+    traffic = 0;
+    wait_idle();
+  endtask
+
+  // Ring reset from 0.37 of a ring_clk cycle after a falling edge. Bytes on ring_in are junk until
+  // just past the first rising edge after the release, so that the next frame starts at the second.
+  task automatic ring_reset_pulse(real low_ns);
     #(ring_period_ns * 0.37);
     ring_rst_n = 0;
     ring_junk = 1;
@@ -1043,21 +1197,17 @@ module cavern_tb;
     warp_window = 1;
     force_window = 1;
     snap_state = 0;
-    ring_cycles(7);
-    #1;
+    snap_replies_due = 0;
+    snap_reply_wait = 0;
+    copy_known = '{1, 1};
+    copy_value = '{0, 0};
+    #(low_ns);
     ring_rst_n = 1;
-    ring_junk = 0;
     warp_commit_at = $realtime + 14 * ring_period_ns;
     force_commit_at = $realtime + 14 * ring_period_ns;
-    ring_frame(0, 0, 1, 16'hAAAA);
-    ring_frame(0, 0, 0, 16'h5555);
-    ring_frame(1, 12, 5, 16'hBEEF);
-    ring_wait();
-    wait_cycles(400);
-    traffic = 0;
-    wait_idle();
-    if (m.out_dec_free() !== 16'hFFFF) fail("warp 7 did not issue after the ring reset");
-    ring_snapshot();
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.01);
+    ring_junk = 0;
   endtask
 
   // one operation of each kind with stalls swept across its pipeline
@@ -1206,6 +1356,25 @@ module cavern_tb;
     for (int node = 1; node <= 8; node++) ring_frame(0, node, 0, 0);
     ring_wait();
 
+    // Every slice collides, is read, cleared and read back. Two rounds, so that every clear
+    // toggle goes both ways.
+    for (int round = 0; round < 2; round++) begin
+      t = cyc + 2;
+      for (int s = 0; s < 8; s++) begin
+        add_wb(t + s, 0, 8'(1 << s), 9, 4 * s + round, 4'hF);
+        add_wb(t + s, 1, 8'(1 << s), 9, (4 * s + round + 12) % 32, 4'(rnd()));
+      end
+      wait_cycles(12);
+      ring_cycles(12);
+      for (int node = 1; node <= 8; node++) ring_frame(0, node, 0, 0);
+      ring_wait();
+      for (int node = 1; node <= 8; node++) ring_frame(1, node, 1, 16'(rnd()) | 16'h0001);
+      ring_wait();
+      ring_cycles(12);
+      for (int node = 1; node <= 8; node++) ring_frame(0, node, 0, 0);
+      ring_wait();
+    end
+
     // a read and a write of one entry at the same edge read the old value
     for (int late = 0; late < 2; late++) begin
       wait_idle();
@@ -1271,6 +1440,53 @@ module cavern_tb;
     ring_frame(0, 0, 4, 0);
     ring_frame(0, 0, 2, 0);
     ring_wait();
+
+    // Snapshots while operations issue in nearly every cycle. A frame straight behind the SNAP
+    // reaches the node before the acknowledge can return, so it sees SNAP_BUSY and the old copies.
+    send_pct = 100;
+    src_pct = 50;
+    dst_pct = 30;
+    stall_pct = 0;
+    traffic = 1;
+    wait_cycles(100);
+    for (int i = 0; i < 8; i++) begin
+      ring_frame(1, 0, 3, 16'(rnd()));
+      case (i % 4)
+        0, 1: begin
+          ring_frame(0, 0, 5, 0);
+          ring_frame(0, 0, 4, 0);
+        end
+        2: begin
+          ring_frame(0, 0, 4, 0);
+          ring_frame(0, 0, 5, 0);
+        end
+        default: ring_frame(0, 0, 2, 0);
+      endcase
+      ring_wait();
+      ring_cycles(4);
+      for (int k = 0; k < 2; k++) begin
+        ring_frame(0, 0, 4, 0);
+        ring_frame(0, 0, 5, 0);
+      end
+      ring_frame(0, 0, 2, 0);
+      ring_wait();
+    end
+
+    // a second SNAP at each spacing around the end of the first
+    for (int lead = 0; lead < 5; lead++) begin
+      ring_frame(1, 0, 3, 16'(rnd()));
+      ring_frame(1, 0, 3, 16'(rnd()), 0, lead);
+      ring_frame(0, 0, 5, 0);
+      ring_frame(0, 0, 2, 0);
+      ring_wait();
+      ring_cycles(4);
+      ring_frame(0, 0, 4, 0);
+      ring_frame(0, 0, 5, 0);
+      ring_frame(0, 0, 2, 0);
+      ring_wait();
+    end
+    traffic = 0;
+    wait_idle();
   endtask
 
   task automatic test_head_of_line();
