@@ -444,8 +444,10 @@ Scheduler node (node 0)
 ``FORCE_SINGLE`` reaches the scheduler through a two-flop synchronizer, within four ``clk`` cycles after the reply to
 its write. ``WARP_EN`` reaches it through a handshake that repeats without end, so a new value takes effect within
 eight ``ring_clk`` cycles after the reply. The scheduler's copy of ``WARP_EN`` is not touched by a core reset, so
-the configuration holds across it. A snapshot completes within eight ``ring_clk`` cycles, and a ``SNAP`` written
-while one is under way is merged into it. The counters count on ``clk`` at the issue edge (a multi-read operation
+the configuration holds across it. A snapshot captures both counters at one ``clk`` edge between the last byte of the ``SNAP`` frame and four
+``ring_clk`` cycles later, and completes within eight ``ring_clk`` cycles. ``STATUS.SNAP_BUSY`` reads 1 from the
+``SNAP`` write until the copies are loaded, and ``ISSUE_COUNT`` and ``DUAL_COUNT`` change only then. A ``SNAP``
+written while one is under way is merged into it. The counters count on ``clk`` at the issue edge (a multi-read operation
 once) and are cleared by core reset. ``ISSUE_COUNT`` and ``DUAL_COUNT`` keep the last snapshot through a core reset
 and are cleared by a ring reset.
 
@@ -479,7 +481,7 @@ Core reset
 
 ``rst_n`` is synchronized by two flops in the spine head that clear as soon as ``rst_n`` falls and release at the
 second rising edge after it rises. Let edge c be the first edge after ``rst_n`` falls, and edge a the first edge
-after it rises.
+after it rises. A reset pulse may fall and rise between two edges, and then c and a are the same edge.
 
 .. list-table::
    :header-rows: 1
