@@ -20,16 +20,16 @@ endif
 SETTINGS := flow/common.tcl flow/levels/$(LEVEL).tcl $(SDC) $(BLOCK_VIEWS)
 
 .PHONY: all slice top synth floorplan scan_swap pdn place_global scan_stitch spares place \
-        views picture model clean FORCE
+        cts route_global route_detail final gds views picture model clean FORCE
 .DELETE_ON_ERROR:
 
 all: slice top
 
 slice:
-	$(MAKE) LEVEL=rf_slice place views
+	$(MAKE) LEVEL=rf_slice gds views
 
 top: slice
-	$(MAKE) LEVEL=cavern place
+	$(MAKE) LEVEL=cavern gds
 
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; else echo "model: no model/Makefile yet"; fi
@@ -109,6 +109,31 @@ $(eval $(call stage,place_global,flow/place_global.tcl,pdn))
 $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,place_global))
 $(eval $(call stage,spares,flow/spares.tcl,scan_stitch))
 $(eval $(call stage,place,flow/place_detail.tcl,spares))
+$(eval $(call stage,cts,flow/cts.tcl,place))
+$(eval $(call stage,route_global,flow/route_global.tcl,cts))
+$(eval $(call stage,route_detail,flow/route_detail.tcl,route_global))
+$(eval $(call stage,final,flow/final.tcl,route_detail))
+
+# Stream out
+# The cells' layouts replace their abstracts. The register-file macro has no layout and stays
+# an empty cell, and at the top each slice takes its own final layout.
+PYTHON_EXE ?= python3
+GDS_MERGE := $(PYTHON_EXE) flow/gds_merge.py
+ifeq ($(LEVEL),cavern)
+BLOCK_LEF := $(VIEWS)/rf_slice.lef
+BLOCK_GDS := build/rf_slice/final/final.gds
+
+$(BLOCK_GDS):
+	$(MAKE) LEVEL=rf_slice gds
+endif
+
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb flow/gds_merge.py $(BLOCK_GDS) $(BLOCK_VIEWS)
+	@echo "== $(LEVEL) gds"
+	@$(GDS_MERGE) --def $(BUILD)/final/final.def --top $(LEVEL) \
+	  --lef $(BLOCK_LEF) --gds $(BLOCK_GDS) --out $@ > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/gds.log; rm -f $@; exit 1; }
+
+gds: $(BUILD)/final/final.gds
 
 # Slice views for the top: the abstract LEF, then Liberty at each corner in a session of its own.
 # The typical view serves the power analysis of the top.
@@ -116,13 +141,13 @@ views: $(VIEWS)/rf_slice.lef $(VIEWS)/rf_slice_ss.lib $(VIEWS)/rf_slice_ff.lib $
 
 ifeq ($(LEVEL),rf_slice)
 $(VIEWS)/inputs.sha256: flow/views.tcl flow/common.tcl flow/levels/rf_slice.tcl $(SDC) \
-                        $(BUILD)/place/place.odb FORCE
+                        $(BUILD)/final/final.odb FORCE
 	$(stamp)
 
 # $(call view,NAME)
 define view
 	@echo "== rf_slice views $(1)"
-	@LEVEL=rf_slice THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/place/place.odb VIEW=$(1) \
+	@LEVEL=rf_slice THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/final/final.odb VIEW=$(1) \
 	OUT_DIR=$(VIEWS) REPORTS=$(VIEWS)/reports $(PNR_RUN) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
 endef
@@ -138,12 +163,13 @@ $(BLOCK_VIEWS):
 endif
 
 # Pictures
-picture: $(BUILD)/place/place.png
+picture: $(BUILD)/place/place.png $(BUILD)/final/final.png
 
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 	LEVEL=$(LEVEL) DEF=$< IMAGE=$@ RESOLUTION=0.25 $(PICTURE_RUN) flow/picture.tcl > $(@:.png=_picture.log) 2>&1
 
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
+$(BUILD)/final/final.def: $(BUILD)/final/final.odb
 
 # Project checks
 .PHONY: check_floorplan floorplan_cases scan_sim ci

@@ -94,13 +94,21 @@ proc open_stage {} {
   set_dont_use $::dont_use_cells
 }
 
+# Once the tree stands, the port budgets count from the mean arrival at the registers. Read
+# the SDC again after the parasitics are estimated, so that the reference register is picked
+# from real latencies.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+}
+
 # Stage end, with a DEF beside the database for the open tools and the checks
 proc close_stage {} {
   write_db $::env(OUT_DB)
   write_def [file rootname $::env(OUT_DB)].def
 }
 
-# Cells by threshold, area and utilization (cells, taps and macros over the core)
+# Cells by threshold, area and utilization (cells, taps and macros over the core, fillers left out)
 proc report_cell_mix {name} {
   set block [ord::get_db_block]
   set dbu2 [expr {double([$block getDbUnitsPerMicron]) ** 2}]
@@ -110,6 +118,9 @@ proc report_cell_mix {name} {
   set used_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu2}]
     set used_area [expr {$used_area + $area}]
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {

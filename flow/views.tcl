@@ -1,4 +1,4 @@
-# Slice abstract and timing views for the top
+# Slice abstract and timing views for the top, from the routed slice
 
 source flow/common.tcl
 source flow/levels/$::env(LEVEL).tcl
@@ -83,9 +83,11 @@ set sdc $out_dir/rf_slice_$corner.sdc
 set out [open $sdc w]
 puts $out [join $kept \n]
 close $out
+
+# Extracted wires of the routed slice, and the tree's own latency in the model
+read_spef [file rootname $::env(IN_DB)].spef
+set ::clock_tree_built 1
 read_sdc $sdc
 
-set_wire_values
-estimate_parasitics -placement
 write_timing_model -corner $corner -library_name rf_slice_$corner $out_dir/rf_slice_$corner.lib
 report_checks -corner $corner -path_delay min_max -format end > $::env(REPORTS)/views_$corner.rpt

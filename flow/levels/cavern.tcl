@@ -48,3 +48,23 @@ set m9_offset 12.5
 
 # Placement
 set place_density 0.70
+
+# Clock tree
+# The slices' clock pins are sinks whose insertion delay comes from their Liberty views.
+set clock_rc_layer M5
+set cts_max_skew 30
+set register_tree_macros {}
+
+# Repair
+set hold_margin 5
+
+# Routing
+set route_adjustment 0.10
+set pin_column_macros {}
+
+# Fill
+# Fillers come in every threshold, because each one must match the implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}

@@ -9,7 +9,9 @@ set target_utilization 0.48
 set aspect_ratio 2.5
 set repair_growth 0.08
 set tap_share 0.01
-set core_margin 0.54
+# The outward pins on M5 reach 0.48 um into the die. A margin of 1.08 um keeps them clear of the top
+# row's rail, whose vias up to the M5 straps would otherwise be left out under the pins.
+set core_margin 1.08
 set width_step 0.432
 set height_step 0.54
 
@@ -34,7 +36,7 @@ set tap_distance 25
 
 # Power
 set rail_width 0.018
-set core_strap_width 0.12
+set core_strap_width 0.216
 set core_strap_pitch 5.4
 set pin_strap_width 0.288
 set pin_strap_pitch 5.4
@@ -43,3 +45,25 @@ set macro_strap_pitch 2.16
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+# Clock wires are estimated as M5, where the tree is routed, instead of the platform's average.
+set clock_rc_layer M5
+set cts_max_skew 30
+set register_tree_macros [list $macro_master]
+
+# Repair
+# The top reads hold inside the slice 4 to 6 ps worse than the slice alone, so the slice keeps
+# 10 ps in hand.
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.10
+set pin_column_macros [list $macro_master]
+
+# Fill
+# Fillers come in every threshold, because each one must match the implant of its neighbours.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
