@@ -3,8 +3,9 @@ Runs
 
 Each row is one run of the flow from a clean build folder at the commit named. Slack is in ps at
 SS in func mode, hold is the worst of SS and FF, both with ideal clocks and estimated wires until
-the clock tree is built. Area is placed standard-cell area (macros and slices aside). Overflow and
-DRC are empty until routing.
+the clock tree is built, and from the flow's own reports after routing. Area is placed
+standard-cell area (macros and slices aside). Overflow counts global-route tracks over capacity and
+DRC the detailed router's violations, both empty until routing.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +87,14 @@ DRC are empty until routing.
      -
      - 4,555
      - :doc:`r03_kept_synchronizer`
+   * - 4
+     - ``e205b0b``
+     - rf_slice
+     - final (GDS)
+     - +79.9
+     - 0
+     - +8.9
+     - 2
+     - 0
+     - 2,519
+     - :doc:`r04_slice_to_gds`
