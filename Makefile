@@ -188,13 +188,65 @@ scan_sim: $(BUILD)/place/place.odb
 CI_OUT := build/ci
 
 ci:
-	signoff run signoff/rf_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_rf_slice
-	signoff run signoff/cavern.toml --only lock,design,bench,mutants --out $(CI_OUT)/function_cavern
+	signoff run signoff/rf_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_rf_slice
+	signoff run signoff/cavern.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_cavern
 	$(MAKE) LEVEL=rf_slice place
 	$(MAKE) LEVEL=rf_slice equiv_place
 	$(MAKE) LEVEL=rf_slice check_floorplan
 	$(MAKE) floorplan_cases
+	$(MAKE) flat_timing_case
 	signoff run signoff/rf_slice.toml --early build/rf_slice/place/place.def --out $(CI_OUT)/early_rf_slice
 	$(MAKE) LEVEL=rf_slice views
 	$(MAKE) LEVEL=cavern synth
 	signoff run signoff/cavern.toml --early build/cavern/synth/synth.v --out $(CI_OUT)/early_cavern
+
+# Flat timing of the top with its eight slices, from each level's sign-off netlist and parasitics
+FLAT_OUT := build/flat_timing
+FLAT_TOP ?= build/signoff/cavern
+FLAT_SLICE ?= build/signoff/rf_slice
+
+.PHONY: flat_timing flat_timing_case handoff
+
+flat_timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(FLAT_TOP) SLICE_SIGNOFF=$(FLAT_SLICE) LEVEL=cavern \
+	  REPORT=$(FLAT_OUT)/$${mode}_$${corner}.rpt $(PNR_RUN) scripts/flat_timing.tcl \
+	    > $(FLAT_OUT)/$${mode}_$${corner}.log 2>&1 || status=1; \
+	  head -1 $(FLAT_OUT)/$${mode}_$${corner}.rpt 2>/dev/null || echo "$$mode $$corner: no report, see $(FLAT_OUT)"; \
+	done; done; exit $$status
+
+# The flat timing script must fail when a level's parasitics are missing
+flat_timing_case:
+	@if $(MAKE) --no-print-directory flat_timing FLAT_SLICE=build/none FLAT_OUT=build/flat_timing_case > /dev/null 2>&1; \
+	then echo "FAIL flat_timing_case: passed without the slice's parasitics"; exit 1; \
+	else echo "PASS flat_timing_case: fails without the slice's parasitics"; fi
+
+# Hand-off views of both levels: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC
+HANDOFF := build/handoff
+
+handoff:
+	$(MAKE) top
+	$(MAKE) LEVEL=cavern top_views
+	@for level in rf_slice cavern; do \
+	  dir=$(HANDOFF)/$$level; views=build/$$level/views; mkdir -p $$dir; \
+	  cp build/$$level/final/final.gds $$dir/$$level.gds; \
+	  cp build/$$level/final/final.v $$dir/$$level.v; \
+	  cp build/$$level/final/final.spef $$dir/$$level.spef; \
+	  cp constraints/$$level.sdc $$dir/$$level.sdc; \
+	  cp $$views/$$level.lef $$views/$${level}_ss.lib $$views/$${level}_tt.lib $$views/$${level}_ff.lib $$dir/; \
+	done
+	@ls -l $(HANDOFF)/*
+
+ifeq ($(LEVEL),cavern)
+TOP_VIEWS := build/cavern/views
+.PHONY: top_views
+top_views: $(BUILD)/final/final.odb
+	@mkdir -p $(TOP_VIEWS)
+	@for view in lef ss tt ff; do \
+	  echo "== cavern views $$view"; \
+	  LEVEL=cavern THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/final/final.odb VIEW=$$view \
+	  OUT_DIR=$(TOP_VIEWS) REPORTS=$(TOP_VIEWS)/reports $(PNR_RUN) flow/views.tcl > $(TOP_VIEWS)/$$view.log 2>&1 \
+	    || { tail -20 $(TOP_VIEWS)/$$view.log; exit 1; }; \
+	done
+endif

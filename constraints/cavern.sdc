@@ -15,13 +15,17 @@ if {$sdc_mode ni {all func shift}} {
 }
 
 # Core clock
-set clk_period [expr {$sdc_mode eq "shift" ? 10000 : 1111}]
+# Shift runs both clocks at 9.999 ns, under the 10 ns of the specification, so that they share a period.
+set clk_period [expr {$sdc_mode eq "shift" ? 9999 : 1111}]
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Ring clock
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# Nine core periods (9.999 ns), just under the 10 ns of the specification. With no common period the
+# timer expands the two clocks over 11.11 us on every path between them, and the sign-off audit of
+# the top did not finish in an hour.
+create_clock -name ring_clk -period 9999 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 

@@ -273,6 +273,11 @@ spine. Single bits cross through two-flop synchronizers, ``WARP_EN`` crosses wit
 snapshot handshake. In ``shift`` both clocks run at 10 ns with ``scan_en`` at 1. Setup uncertainty is 30 ps and hold
 uncertainty 8 ps in both modes. Hold is checked at FF as well as SS.
 
+The top's constraints give ``ring_clk`` a period of 9.999 ns, nine core periods, and ``clk`` the same 9.999 ns in
+``shift``. Both stay within the 10 ns of the specification, and the timer then finds a common period for the two
+clocks. With 1.111 ns against 10 ns it expanded them over 11.11 us on every path between them, and the sign-off
+audit of the top did not finish in an hour.
+
 Resets
 ------
 
@@ -364,6 +369,13 @@ lengths are from run 3.
    * - 1 (28)
      - ``ring_clk`` flops
      - 404
+
+RTL freeze
+----------
+
+The RTL is frozen from commit ``a14122f``, the last change to ``rtl/``, which set three reuse latches per bank and
+added the spine-head registers on the slice scan chains. A later RTL change cites the report, review finding or
+failing test that needs it. From the freeze on, CI also holds the testbench to 90% line and branch coverage.
 
 Respin B0
 ---------

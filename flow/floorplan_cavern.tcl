@@ -142,7 +142,7 @@ foreach slice $slices {
 close $out
 
 # Data pins straight outside the slice pins they feed
-set pin_depth 0.48
+set pin_depth 0.24
 set placed {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]

@@ -1,4 +1,4 @@
-# Slice abstract and timing views for the top, from the routed slice
+# Abstract and timing views of a level, from its routed database
 
 source flow/common.tcl
 source flow/levels/$::env(LEVEL).tcl
@@ -23,15 +23,20 @@ if {$view eq "lef"} {
       set band [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
-  set raw $out_dir/rf_slice_raw.lef
+  set level $::env(LEVEL)
+  set raw $out_dir/${level}_raw.lef
   write_abstract_lef -bloat_occupied_layers $raw
+  if {$level ne "rf_slice" || $band eq ""} {
+    file rename -force $raw $out_dir/$level.lef
+    exit
+  }
 
   set die [$block getDieArea]
   set width [expr {[$die xMax] / double($dbu)}]
   set height [expr {[$die yMax] / double($dbu)}]
   lassign $band band_y0 band_y1
   set in [open $raw]
-  set out [open $out_dir/rf_slice.lef w]
+  set out [open $out_dir/$level.lef w]
   set layer ""
   set in_obs 0
   while {[gets $in line] >= 0} {
@@ -79,7 +84,7 @@ foreach line [split $text \n] {
     set skipping 0
   }
 }
-set sdc $out_dir/rf_slice_$corner.sdc
+set sdc $out_dir/$::env(LEVEL)_$corner.sdc
 set out [open $sdc w]
 puts $out [join $kept \n]
 close $out
@@ -89,5 +94,5 @@ read_spef [file rootname $::env(IN_DB)].spef
 set ::clock_tree_built 1
 read_sdc $sdc
 
-write_timing_model -corner $corner -library_name rf_slice_$corner $out_dir/rf_slice_$corner.lib
+write_timing_model -corner $corner -library_name $::env(LEVEL)_$corner $out_dir/$::env(LEVEL)_$corner.lib
 report_checks -corner $corner -path_delay min_max -format end > $::env(REPORTS)/views_$corner.rpt

@@ -98,3 +98,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 2,519
      - :doc:`r04_slice_to_gds`
+   * - 5
+     - ``e205b0b``
+     - rf_slice
+     - sign-off
+     - +97.1
+     - 0
+     - +8.2
+     - 2
+     - 0
+     - 2,519
+     - :doc:`r05_slice_signoff`
