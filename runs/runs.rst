@@ -109,3 +109,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 2,519
      - :doc:`r05_slice_signoff`
+   * - 6
+     - ``eec3e25``
+     - cavern
+     - final (GDS)
+     - -430.5
+     - -2,314
+     - +6.2
+     - 768
+     - 0
+     - 6,327
+     - :doc:`r06_top_to_gds`
