@@ -30,8 +30,8 @@ output delay of 0 ps counted from the top's mean clock arrival they need hold bu
 a slice's registers are clocked ahead of that mean. The repair added them, with the port
 buffers, in the spine and the spine head, the nearest free rows, so each operand crosses the
 slice on M7 to its pin and back (the layout picture shows the vertical wires over slices 0 and
-2). Placed cells rose from 34,900 to 55,686. An earlier trial of the same floorplan with the
-slice views of run 2 ended at +34.0 ps with 45,463 cells, so the outcome hangs on where these
+2). Placed cells rose from 34,900 to 55,686. A scratch trial of the same floorplan with the
+views of the first routed slice (run 4, before its IR fix) ended at +34.0 ps with 45,463 cells, so the outcome hangs on where these
 buffers land.
 
 Fix for the next run: rows in the 2.16 um strips between the die edge and the slices, reserved
