@@ -167,6 +167,8 @@ module cavern_tb;
     bit [3:0] warp;
     bit [4:0] rg;
     bit [3:0] mask;
+    bit       fixed;
+    bit [127:0] data;
   } dir_wb_t;
   dir_wb_t dir_wbs[$];
 
@@ -209,6 +211,9 @@ module cavern_tb;
   longint    dut_dual_cycles = 0;
   longint    issued_ops_seen = 0;
   longint    operand_words = 0;
+
+  // operand ports seen reading each reuse latch, as bits 5:0
+  bit [5:0]  latch_ports[4][R];
 
   typedef struct {
     longint    cycle;
@@ -415,6 +420,9 @@ module cavern_tb;
     for (int i = 0; i < dir_wbs.size(); i++)
       if (dir_wbs[i].at == cyc) begin
         put_wb(dir_wbs[i].port, dir_wbs[i].slices, dir_wbs[i].warp, dir_wbs[i].rg, 0, dir_wbs[i].mask);
+        if (dir_wbs[i].fixed)
+          for (int s = 0; s < 8; s++)
+            if (dir_wbs[i].slices[s]) wb_data[128 * (2 * s + dir_wbs[i].port) +: 128] = dir_wbs[i].data;
         used[dir_wbs[i].port] = 1;
       end
     while (dir_wbs.size() > 0 && dir_wbs[0].at <= cyc) void'(dir_wbs.pop_front());
@@ -564,6 +572,9 @@ module cavern_tb;
       if (iss_valid === 2'b11) eligible_dual++;
     end
     if (iss_valid === 2'b11) dut_dual_cycles++;
+    for (int j = 0; j < 6; j++)
+      if (m.out_iss_valid()[j / 3] && bnd.opd_ld[j] && bnd.opd_lat[j])
+        latch_ports[bnd.opd_bank[j]][bnd.opd_idx[j]][j] = 1;
     if (log_issues && iss_valid !== 2'b00) begin
       iss_event_t event_entry;
       event_entry.cycle = cyc;
@@ -1000,7 +1011,15 @@ module cavern_tb;
     d.warp = 4'(warp);
     d.rg = 5'(rg);
     d.mask = mask;
+    d.fixed = 0;
+    d.data = '0;
     dir_wbs.push_back(d);
+  endfunction
+
+  function automatic void add_wb_data(longint at, int port, int slice, int warp, int rg, bit [127:0] data);
+    add_wb(at, port, 8'(1 << slice), warp, rg);
+    dir_wbs[$].fixed = 1;
+    dir_wbs[$].data = data;
   endfunction
 
   // every register of every warp gets a known value
@@ -1525,6 +1544,51 @@ module cavern_tb;
     if (forced_sends != 1) fail("deliberate send count");
   endtask
 
+  // Every operand port reads every reuse latch. Per bank, one warp fills the three latches with
+  // flagged misses, then reads them back with all three sources hitting, rotated so that each source
+  // meets each latch: first alone in slot 0, then in slot 1 behind an older operation of warp 13.
+  // The latches of a bank get data that never agrees in all of them at one bit: the first two are
+  // complements, the third shares alternate bits with each.
+  task automatic latch_sweep();
+    int other = 13;
+    foreach (latch_ports[b, k]) latch_ports[b][k] = 0;
+
+    for (int b = 0; b < 4; b++) begin
+      int         w = 9 + b;
+      int         rg[R];
+      bit [127:0] base[8];
+      for (int k = 0; k < R; k++) rg[k] = reg_in_bank(w, b, k);
+      foreach (base[s]) base[s] = {rnd(), rnd(), rnd(), rnd()};
+
+      // patterns written ahead of the loads
+      for (int k = 0; k < R; k++)
+        for (int s = 0; s < 8; s++)
+          add_wb_data(cyc + 2 + k, 0, s, w, rg[k], base[s] ^ (k == 0 ? 128'h0 : k == 1 ? ~128'h0 : {64{2'(k - 1)}}));
+      wait_cycles(R + 4);
+
+      // fill, then slot 0
+      for (int k = 0; k < R; k++) send(make_op(w, 0, 0, rg[k], -1, -1, 1));
+      for (int i = 0; i < R; i++) send(make_op(w, 0, 0, rg[i], rg[(i + 1) % R], rg[(i + 2) % R]));
+      wait_sent();
+      wait_idle();
+
+      // Slot 1. The stall holds selection until both operations sit in their buffers, so they
+      // leave as a pair. The older one reads three banks, bank b among them, from the macros.
+      for (int i = 0; i < R; i++) begin
+        for (int c = 1; c <= 4; c++) stall_at[cyc + c] = 1;
+        send(make_op(other, 0, 0, reg_in_bank(other, b, 4 + i), reg_in_bank(other, (b + 1) % 4, 4 + i),
+                     reg_in_bank(other, (b + 2) % 4, 4 + i)));
+        send(make_op(w, 0, 0, rg[i], rg[(i + 1) % R], rg[(i + 2) % R]));
+        wait_sent();
+        wait_idle();
+      end
+    end
+
+    foreach (latch_ports[b, k])
+      if (latch_ports[b][k] != 6'h3F)
+        fail($sformatf("latch %0d of bank %0d read only by operand ports %b", k, b, latch_ports[b][k]));
+  endtask
+
   task automatic test_reuse();
     int w = 2;
     int x = reg_in_bank(2, 1, 0);
@@ -1597,6 +1661,8 @@ module cavern_tb;
     send(make_op(5, 0, 0, reg_in_bank(5, 2, 4), reg_in_bank(5, 2, 1), -1));
     wait_sent();
     wait_idle();
+
+    latch_sweep();
 
     traffic = 1;
     reuse_pct = 60;
