@@ -55,6 +55,11 @@ from = ["u_sched_node.warp_en_ack", "u_sched_node.snap_ack", "u_core_rst_sync.rs
 reason = "core to ring: the WARP_EN and snapshot acknowledges, the synchronized core reset for STATUS.CORE_RESET and each slice's collision bit pass two-flop synchronizers on ring_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_rst_sync.rst_n_sync"]
+reason = "the synchronized ring reset passes a two-flop synchronizer on clk, whose output clears every slice's collision bit while the ring is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_sched_node.warp_en_hold"]
 reason = "WARP_EN is held on ring_clk while its request toggles, and clk loads it only when the synchronized request differs from the acknowledge"
