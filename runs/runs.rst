@@ -120,3 +120,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 6,327
      - :doc:`r06_top_to_gds`
+   * - 7
+     - ``e0d868b``
+     - cavern
+     - sign-off
+     - -389.5
+     - -1,810
+     - --
+     - 768
+     - 0
+     - 6,327
+     - :doc:`r07_top_signoff`

@@ -3,6 +3,9 @@
 include = ["signoff/cavern.limits.toml", "signoff/cavern_power.toml"]
 design = "designs/cavern.json"
 
+# The timing audit of 8,400 ports ran past the default time-out of an hour
+patience = 3
+
 # An early run can time the slices from other views with -D slice_views=FOLDER
 [vars]
 slice_views = "build/rf_slice/views"
