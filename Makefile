@@ -242,7 +242,7 @@ ifeq ($(LEVEL),cavern)
 TOP_VIEWS := build/cavern/views
 .PHONY: top_views
 top_views: $(BUILD)/final/final.odb
-	@mkdir -p $(TOP_VIEWS)
+	@mkdir -p $(TOP_VIEWS)/reports
 	@for view in lef ss tt ff; do \
 	  echo "== cavern views $$view"; \
 	  LEVEL=cavern THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/final/final.odb VIEW=$$view \

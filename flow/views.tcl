@@ -63,7 +63,7 @@ if {$view eq "lef"} {
 # into every arc from the clock port.
 set corner $view
 define_corners $corner
-foreach lib [concat [cell_libs $corner] [macro_libs $corner]] {
+foreach lib [concat [cell_libs $corner] [macro_libs $corner] [block_libs $corner]] {
   read_liberty -corner $corner $lib
 }
 read_db $::env(IN_DB)
