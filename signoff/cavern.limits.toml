@@ -81,3 +81,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_dual_issue_pct"
 min = 100
+
+# Outline at RTL freeze: 723.168 x 149.040 um, two rows of four slices at 48%, 10.8 um channels
+
+[[goal]]
+figure = "die_area_um2"
+max = 107781

@@ -26,3 +26,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0                  # scan shift, 100 MHz
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 158.544 x 64.800 um, from the 48% slice utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 10274
