@@ -110,6 +110,7 @@ $(eval $(call stage,scan_stitch,flow/scan_stitch.tcl,place_global))
 $(eval $(call stage,spares,flow/spares.tcl,scan_stitch))
 $(eval $(call stage,place,flow/place_detail.tcl,spares))
 $(eval $(call stage,cts,flow/cts.tcl,place))
+$(BUILD)/cts/inputs.sha256: flow/clock_trunk.tcl
 $(eval $(call stage,route_global,flow/route_global.tcl,cts))
 $(eval $(call stage,route_detail,flow/route_detail.tcl,route_global))
 
@@ -148,14 +149,20 @@ gds: $(BUILD)/final/final.gds
 views: $(VIEWS)/rf_slice.lef $(VIEWS)/rf_slice_ss.lib $(VIEWS)/rf_slice_ff.lib $(VIEWS)/rf_slice_tt.lib
 
 ifeq ($(LEVEL),rf_slice)
-$(VIEWS)/inputs.sha256: flow/views.tcl flow/common.tcl flow/levels/rf_slice.tcl $(SDC) \
+$(VIEWS)/inputs.sha256: flow/views.tcl flow/extract.tcl flow/common.tcl flow/levels/rf_slice.tcl $(SDC) \
                         $(BUILD)/final/final.odb FORCE
 	$(stamp)
+
+# Parasitics for the views, from the extraction that sign-off uses
+$(VIEWS)/rf_slice.spef: $(VIEWS)/inputs.sha256
+	@echo "== rf_slice views extraction"
+	@LEVEL=rf_slice DEF=$(BUILD)/final/final.def SPEF=$@ $(EXTRACT_RUN) flow/extract.tcl > $(VIEWS)/extract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/extract.log; rm -f $@; exit 1; }
 
 # $(call view,NAME)
 define view
 	@echo "== rf_slice views $(1)"
-	@LEVEL=rf_slice THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/final/final.odb VIEW=$(1) \
+	@LEVEL=rf_slice THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/final/final.odb VIEW=$(1) SPEF=$(VIEWS)/rf_slice.spef \
 	OUT_DIR=$(VIEWS) REPORTS=$(VIEWS)/reports $(PNR_RUN) flow/views.tcl > $(VIEWS)/$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS)/$(1).log; exit 1; }
 endef
@@ -163,7 +170,7 @@ endef
 $(VIEWS)/rf_slice.lef: $(VIEWS)/inputs.sha256
 	$(call view,lef)
 
-$(VIEWS)/rf_slice_%.lib: $(VIEWS)/inputs.sha256
+$(VIEWS)/rf_slice_%.lib: $(VIEWS)/inputs.sha256 $(VIEWS)/rf_slice.spef
 	$(call view,$*)
 else
 $(BLOCK_VIEWS):
@@ -262,6 +269,28 @@ flat_timing_case:
 	then echo "FAIL flat_timing_case: passed without the slice's parasitics"; exit 1; \
 	else echo "PASS flat_timing_case: fails without the slice's parasitics"; fi
 
+# Slice views against the slice netlist on the views' own extraction, port by port, at both corners
+VIEW_CHECK_OUT := build/view_check
+VIEW_CHECK_BOUND := 1.0
+
+.PHONY: view_check view_check_case
+view_check:
+	@mkdir -p $(VIEW_CHECK_OUT)
+	@status=0; for corner in ss ff; do for side in netlist view; do \
+	  CORNER=$$corner SIDE=$$side TABLE=$(VIEW_CHECK_OUT)/$${side}_$$corner.txt LEVEL=rf_slice \
+	  NETLIST=build/rf_slice/final/final.v SPEF=$(VIEWS)/rf_slice.spef \
+	  VIEW_LIB=$(VIEWS)/rf_slice_$(or $(VIEW_CHECK_LIB_CORNER),$$corner).lib \
+	  $(PNR_RUN) scripts/view_check.tcl > $(VIEW_CHECK_OUT)/$${side}_$$corner.log 2>&1 || status=1; \
+	done; echo "rf_slice views at $$corner:"; \
+	tclsh scripts/view_compare.tcl $(VIEW_CHECK_OUT)/netlist_$$corner.txt $(VIEW_CHECK_OUT)/view_$$corner.txt \
+	  $(VIEW_CHECK_BOUND) || status=1; done; exit $$status
+
+# The comparison must fail when a view of the other corner stands in
+view_check_case:
+	@if $(MAKE) --no-print-directory view_check VIEW_CHECK_OUT=build/view_check_case VIEW_CHECK_LIB_CORNER=tt \
+	  > /dev/null 2>&1; then echo "FAIL view_check_case: passed on the typical view"; exit 1; \
+	else echo "PASS view_check_case: fails on the typical view"; fi
+
 # Clock insertion delay and skew of both levels at both corners, from each level's routed layout
 SKEW_OUT := build/clock_skew
 SKEW_SPEF ?=
@@ -308,10 +337,15 @@ TOP_VIEWS := build/cavern/views
 .PHONY: top_views
 top_views: $(BUILD)/final/final.odb
 	@mkdir -p $(TOP_VIEWS)/reports
+	@LEVEL=cavern DEF=$(BUILD)/final/final.def SPEF=$(TOP_VIEWS)/cavern.spef $(EXTRACT_RUN) flow/extract.tcl \
+	  > $(TOP_VIEWS)/extract.log 2>&1 || { tail -20 $(TOP_VIEWS)/extract.log; exit 1; }
 	@for view in lef ss tt ff; do \
 	  echo "== cavern views $$view"; \
-	  LEVEL=cavern THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/final/final.odb VIEW=$$view \
+	  LEVEL=cavern THREADS=$(THREADS) SDC=$(SDC) IN_DB=$(BUILD)/final/final.odb VIEW=$$view SPEF=$(TOP_VIEWS)/cavern.spef \
 	  OUT_DIR=$(TOP_VIEWS) REPORTS=$(TOP_VIEWS)/reports $(PNR_RUN) flow/views.tcl > $(TOP_VIEWS)/$$view.log 2>&1 \
 	    || { tail -20 $(TOP_VIEWS)/$$view.log; exit 1; }; \
 	done
 endif
+
+# Stepping B0
+include eco/b0.mk
