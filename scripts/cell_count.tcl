@@ -481,6 +481,11 @@ split_module $level ""
 set totals(flat) [lindex [module_cells $level] 0]
 
 # Table
+proc grouped {number} {
+  while {[regsub {^(\d+)(\d{3})} $number {\1,\2} number]} {}
+  return $number
+}
+
 proc tally_of {pass unit kind} {
   set key "$pass\t$unit\t$kind"
   if {[dict exists $::tally $key]} {
@@ -504,9 +509,9 @@ foreach unit [dict get $config units] {
   incr sums(hier) $hier
   incr sums(flat) $flat
   incr flops [tally_of hier $unit flops]
-  puts "   * - $unit\n     - [tally_of hier $unit flops]\n     - $hier\n     - $flat"
+  puts "   * - $unit\n     - [grouped [tally_of hier $unit flops]]\n     - [grouped $hier]\n     - [grouped $flat]"
 }
-puts "   * - total\n     - $flops\n     - $totals(hier)\n     - $totals(flat)"
+puts "   * - total\n     - [grouped $flops]\n     - [grouped $totals(hier)]\n     - [grouped $totals(flat)]"
 
 foreach pass {hier flat} {
   if {$sums($pass) != $totals($pass)} {
