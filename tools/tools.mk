@@ -15,6 +15,10 @@ PNR_RUN = $(PNR) -exit -no_init
 # Pictures need the open tool's renderer, which runs without a display this way
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init
 
+# Parasitics for the timing views come from the open tool's extractor, which sign-off also uses:
+# the place-and-route tool's own extraction read slice output paths up to 7 ps slower
+EXTRACT_RUN = $(OPENROAD) -exit -no_init
+
 # Scan shift simulation of the stitched netlists
 SCAN_SIM_RUN = $(SIM) sim -nospecify --threads 4 -f {files} --top {top}
 
