@@ -147,8 +147,8 @@ set out [open $sdc w]
 puts $out [join $kept \n]
 close $out
 
-# Extracted wires of the routed slice, and the tree's own latency in the model
-read_spef [file rootname $::env(IN_DB)].spef
+# Extracted wires of the routed level, and the tree's own latency in the model
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $sdc
 
