@@ -158,6 +158,245 @@ spine. Minimum delays are 0 at both levels.
 Every slice port lands on or leaves a register at the edge, so no path crosses the boundary with logic on both
 sides.
 
+Size
+----
+
+The statement of work, section Scope, estimates about 209,000 cells for the block: 24,000 in each slice and 17,000 in
+the top's scheduler, spine and ring master, with two reuse latches per bank. The frozen RTL, with three latches per
+bank, synthesizes to 117,985 cells beside the 64 register-file macros, and we plan the block at about 118,000. These
+counts are standard cells, as in the statement, and the top's leave out its eight slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - planned
+     - synthesized
+   * - slice (``rf_slice``)
+     - 24,000
+     - 12,200
+     - 12,199
+   * - top (``cavern``) without the slices
+     - 17,000
+     - 20,400
+     - 20,393
+   * - block, eight slices and the top
+     - 209,000
+     - 118,000
+     - 117,985
+
+The planned figures are the synthesized counts, rounded. The rest of this section counts them unit by unit and
+explains them against the estimate.
+
+Cells by unit
+^^^^^^^^^^^^^
+
+We count each level twice from the frozen RTL. The flat netlist is the flow's own synthesis. The hierarchical one is
+the same synthesis with every module kept, so that no logic moves between modules. A module that belongs to one unit
+counts whole. In the scheduler and the operand module, which hold several units, and everywhere in the flat netlist,
+a flip-flop counts by its name and a logic cell with the unit whose registers, macro pins or ports it feeds. Logic
+that feeds several units of the scheduler is the select loop, and other logic that feeds several units goes with the
+registers that drive it. The two tables are the output of ``scripts/cell_count.tcl``, run by
+``tools/cell_count.sh`` at commit ``edd7d27`` with four threads, and are not edited. Unlike the sizes above they
+count each macro and each slice as one cell, as synthesis does. The top is synthesized against the slice's timing
+views from the flow at the same commit, and its count moves a little with them. On the slice of run 5 it was 20,638
+(Floorplan, Sizes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - cells, hierarchical
+     - cells, flat
+   * - banks
+     - 0
+     - 8
+     - 8
+   * - latches
+     - 1,536
+     - 3,084
+     - 1,560
+   * - crossbar
+     - 0
+     - 6,156
+     - 8,299
+   * - operand registers
+     - 768
+     - 768
+     - 768
+   * - writeback
+     - 287
+     - 1,167
+     - 1,158
+   * - control
+     - 196
+     - 536
+     - 408
+   * - other
+     - 1
+     - 210
+     - 6
+   * - total
+     - 2,788
+     - 11,929
+     - 12,207
+
+In the slice, ``other`` is the local reset flop and the inverters and buffers between the slice's modules and its
+ports. The slices' ring nodes stand in the spine and count with the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - cells, hierarchical
+     - cells, flat
+   * - queue
+     - 195
+     - 654
+     - 607
+   * - buffers
+     - 2,032
+     - 5,514
+     - 5,586
+   * - scoreboard
+     - 568
+     - 4,802
+     - 5,105
+   * - age matrix
+     - 120
+     - 496
+     - 251
+   * - latch tags
+     - 144
+     - 657
+     - 630
+   * - select loop
+     - 0
+     - 3,250
+     - 3,080
+   * - issue register and sequencer
+     - 335
+     - 2,412
+     - 2,351
+   * - issue pipeline
+     - 582
+     - 1,172
+     - 1,242
+   * - issue counters
+     - 34
+     - 156
+     - 137
+   * - spine
+     - 50
+     - 118
+     - 126
+   * - ring
+     - 492
+     - 1,513
+     - 1,248
+   * - resets
+     - 6
+     - 12
+     - 15
+   * - other
+     - 0
+     - 0
+     - 15
+   * - slices
+     - 0
+     - 8
+     - 8
+   * - total
+     - 4,558
+     - 20,764
+     - 20,401
+
+At the top, the spine holds the scan and reset pipeline flops at the spine head and the buffers and inverters
+between the top's modules and the slices. The ring is the ring master with its nine nodes, and the resets are the
+three synchronizers.
+
+The hierarchical counts come within 2.3% of the flat ones: 11,929 against 12,207 in the slice, 20,764 against
+20,401 at the top and 116,188 against 118,049 for the block. A kept border must carry the true value of a
+flip-flop, and the kit's flip-flops only have an inverted output, so the hierarchical latches gain an inverter a bit
+(1,536 in all) that the flat crossbar absorbs. The flat slice still comes out larger, because synthesis keeps its
+medium-effort build there and its high-effort build in the hierarchical run. The difference lies in the crossbar,
+with 8,299 cells flat against 7,692 for the crossbar and the latches' inverters kept apart. At the top the borders
+add output inverters, mostly at the queue's operation outputs and at each ring node's outputs to the next node (265
+cells in the ring). Inside the scheduler, which is one module in both runs, the age matrix, the scoreboard and the
+select loop differ by up to 300 cells, because the two builds share logic between them differently.
+
+Derivation
+^^^^^^^^^^
+
+The macros hold the register file, so a slice's cells are the datapath around them. That datapath follows from its
+2,788 flip-flops and the number of reuse latches:
+
+* The latches hold 12 x 128 bits at one flip-flop a bit. Each latch loads through a clock gate of its own, so there
+  is no hold mux.
+* The crossbar costs about eight cells for each of the 768 operand bits. Stage B holds each operand's pick as one-hot
+  (96 flip-flops), so every bit is an AND-OR of 16 source terms and the hold term, built from three-term AND-OR
+  gates with an OR and an output inverter after them.
+* The operand registers cost one cell a bit, the writeback about four cells for each of its 287 flip-flops (a
+  two-way select for each of the 512 bank write bits), and control under three.
+
+Each further latch per bank adds 512 flip-flops and four crossbar sources, about 2,000 cells by this count. Synthesis
+gave 2,162 and 2,922 for the second and third latch (see Design).
+
+The statement does not say how the estimate was made. Costing every select as a tree of two-input muxes at two cells
+each (an AO22 and an inverter, because the kit has no mux cell) reproduces it at two latches per bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, two latches per bank
+     - count
+     - cells each
+     - cells
+   * - flip-flops (latches 1,024, operand registers 768, writeback 287, control 165)
+     - 2,244
+     - 1
+     - 2,244
+   * - hold muxes of the latches and operand registers
+     - 1,792
+     - 2
+     - 3,584
+   * - crossbar, 11 muxes for each of the 768 operand bits (12 sources)
+     - 8,448
+     - 2
+     - 16,896
+   * - writeback bank select
+     - 512
+     - 2
+     - 1,024
+   * - total
+     -
+     -
+     - 23,748
+
+The estimate therefore presumably sized the crossbar about 3.7 times larger than it is built (16,896 cells against
+some 4,600 for 12 sources at half a cell a source and bit), and gave the latches and operand registers hold muxes that
+the clock gates and the crossbar's hold term replace. Three design decisions set the slice's count. The one-hot pick
+from stage B makes the crossbar an AND-OR, the latches load through clock gates, and ``REUSE_PER_BANK`` = 3, the most
+that the statement accepts, adds about 2,900 cells a slice over two. No unit was enlarged to approach the estimate.
+
+The top holds 4,558 flip-flops in 20,393 cells, 4.5 cells a flip-flop against 4.4 in the slice, but its units
+differ more:
+
+* The scoreboard (568 flip-flops, 4,802 cells) registers each warp's ready bit from four 32-bit pending rows
+  (destination and three sources), 64 selects of one bit in 32 every cycle.
+* The buffers store 16 operations of 113 bits at one cell a bit behind 16 clock gates. Most of their 3,466 logic
+  cells keep the 192 latch-hit bits, each of which follows both outcomes of the second grant for its bank.
+* The issue register (2,412 cells with the sequencer) includes most of the two 96-bit selects that take the picked
+  operations from their buffers.
+
+The estimate names the scheduler, spine and ring master, and presumably left out the input queue (654 cells), the
+issue pipeline that aligns ``iss_*`` with the operands (1,172) and the nine ring nodes (1,268). Without them the top
+counts 17,662 cells in the hierarchical netlist, 4% over the estimate, and the third latch per bank adds four tags
+and 64 latch-hit bits to that.
+
 Floorplan
 ---------
 
