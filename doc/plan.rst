@@ -200,8 +200,8 @@ that feeds several units of the scheduler is the select loop, and other logic th
 registers that drive it. The two tables are the output of ``scripts/cell_count.tcl``, run by
 ``tools/cell_count.sh`` at commit ``edd7d27`` with four threads, and are not edited. Unlike the sizes above they
 count each macro and each slice as one cell, as synthesis does. The top is synthesized against the slice's timing
-views from the flow at the same commit, and its count moves a little with them. On the slice of run 5 it was 20,638
-(Floorplan, Sizes).
+views as the flow made them at commit ``f1d1350``, and its count moves a little with them. On the slice of run 5 it
+was 20,638 (Floorplan, Sizes).
 
 .. list-table::
    :header-rows: 1
