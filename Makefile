@@ -118,6 +118,12 @@ $(eval $(call stage,route_detail,flow/route_detail.tcl,route_global))
 # without one, goes straight to its final stage.
 ifeq ($(LEVEL),cavern)
 $(eval $(call stage,eco,flow/eco.tcl,route_detail))
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route_detail/extracted.spef
+
+# The ECO times the routed top on sign-off's extraction
+$(BUILD)/route_detail/extracted.spef: $(BUILD)/route_detail/route_detail.odb flow/extract.tcl
+	@LEVEL=$(LEVEL) DEF=$(BUILD)/route_detail/route_detail.def SPEF=$@ $(EXTRACT_RUN) flow/extract.tcl \
+	  > $(BUILD)/route_detail/extract.log 2>&1 || { tail -20 $(BUILD)/route_detail/extract.log; rm -f $@; exit 1; }
 $(eval $(call stage,final,flow/final.tcl,eco))
 else
 $(eval $(call stage,final,flow/final.tcl,route_detail))

@@ -29,7 +29,11 @@ foreach inst [$block getInsts] {
 }
 
 # Tree
-clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
+if {[info exists block_master]} {
+  source flow/clock_trunk.tcl
+} else {
+  clock_tree_synthesis -max_skew $cts_max_skew -apply_ndr none
+}
 
 # Register-file clocks
 # The two clock pins of a macro load 50 fF, so hung straight on a leaf they came 100 ps behind
@@ -118,51 +122,6 @@ detailed_placement
 # Constraints against the built tree
 estimate_parasitics -placement
 read_constraints_after_tree
-
-# Hardened blocks against the top's mean
-# Both levels count their port budgets from the mean clock arrival at their own registers, and
-# the minimum budgets are 0 at the die pins. With about 700 ps of tree between the top's clock
-# port and a slice's registers, the 5% derates open a window of some 70 ps in which a slice's
-# operand outputs need hold delay at FF when the slice runs early, and its writeback inputs at SS
-# when it runs late. The tree builder leaves each slice wherever its insertion delay estimate
-# falls, so each slice clock pin gets buffers in front of it while its worst output hold slack
-# is below the hold margin. Hold repair then puts the rest of the window on the writeback
-# inputs, which are a third as many as the operand outputs.
-if {[info exists block_master]} {
-  proc hold_slack {args} {
-    set worst 1e9
-    foreach path_end [find_timing_paths -path_delay min {*}$args -group_path_count 1 -endpoint_path_count 1] {
-      set worst [expr {min($worst, [$path_end slack])}]
-    }
-    return [expr {$worst * 1e12}]
-  }
-  set out [open $::env(REPORTS)/block_clocks.rpt w]
-  puts $out "block  buffers  output hold (ps)  input hold (ps)"
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $block_master} {
-      continue
-    }
-    set name [$inst getName]
-    set box [[$inst findITerm clk] getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    set added 0
-    while {1} {
-      set output_hold [hold_slack -from [get_cells $name] -to [all_outputs]]
-      set input_hold [hold_slack -from [all_inputs] -to [get_cells $name]]
-      if {$output_hold >= $hold_margin + 2 || $added >= $block_clock_buffers} {
-        break
-      }
-      insert_buffer -buffer_cell $block_clock_buffer -load_pins [list $name/clk] -location $location \
-        -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
-      estimate_parasitics -placement
-      incr added
-    }
-    puts $out [format "%-6s %7d  %16.1f  %15.1f" $name $added $output_hold $input_hold]
-  }
-  close $out
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 # Setup then hold at both corners
 repair_timing -setup

@@ -12,7 +12,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 
 # Extracted wires of the routed database
-set spef [file rootname $::env(IN_DB)].spef
+set spef [file join [file dirname $::env(IN_DB)] extracted.spef]
 foreach corner $corners {
   read_spef -corner $corner $spef
 }
@@ -35,42 +35,6 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Inputs of hardened blocks
-# A slice's Liberty view reads hold at its writeback inputs about 10 ps better than flat timing of
-# both netlists, so these inputs get a buffer of their own wherever the view leaves them less than
-# the block margin, as long as setup keeps twice that margin.
-set block_buffers 0
-if {[info exists block_master]} {
-  set block_inputs {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $block_master} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} {
-        lappend block_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      }
-    }
-  }
-  set short {}
-  foreach path_end [find_timing_paths -path_delay min -to $block_inputs -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max $eco_block_hold_margin] {
-    lappend short [[$path_end path] pin]
-  }
-  foreach pin $short {
-    set setup [lindex [find_timing_paths -path_delay max -to $pin -endpoint_path_count 1] 0]
-    if {$setup eq "" || [$setup slack] * 1e12 < 2 * $eco_block_hold_margin} {
-      continue
-    }
-    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
-    set box [$iterm getBBox]
-    insert_buffer -buffer_cell $port_buffer -load_pins [list [get_full_name $pin]] \
-      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
-                      [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]] \
-      -buffer_name eco_block_hold -net_name eco_block_hold
-    incr block_buffers
-  }
-}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -116,7 +80,7 @@ if {[file exists $drc_report]} {
   close $in
 }
 set out [open $::env(REPORTS)/eco_changes.txt w]
-puts $out "cells added $added ($block_buffers at block inputs), nets routed again [dict size $touched], router violations $violations"
+puts $out "cells added $added, nets routed again [dict size $touched], router violations $violations"
 close $out
 
 report_cell_mix eco

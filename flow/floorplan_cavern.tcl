@@ -174,8 +174,25 @@ foreach bterm [$block getBTerms] {
   lappend placed $name
 }
 
+# Clock pin on the north edge over the middle channel
+# The slices' clock pins face the spine, and the middle of their row lies in the channel between
+# the second and third columns. Entering there, the clock reaches the spine in 75 um and every
+# slice within half the die's width, where a pin on the west edge added the whole spine's length.
+set sum 0.0
+set count 0
+foreach slice $slices {
+  set box [[[lindex $slice 1] findITerm clk] getBBox]
+  set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  incr count
+}
+set clock_x [expr {0.012 + round(($sum / $count - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk -layer $data_pin_layer -location [list $clock_x [expr {$die_height - $pin_depth / 2.0}]] \
+  -pin_size [list 0.024 $pin_depth]
+lappend placed clk
+puts [format "clock pin at x %.3f um" $clock_x]
+
 # Control pins on the west edge, grouped by interface
-set groups {dec_ sbr_ dsp_ iss_ clk rst_n ring_ scan_}
+set groups {dec_ sbr_ dsp_ iss_ rst_n ring_ scan_}
 set names {}
 foreach prefix $groups {
   set group {}

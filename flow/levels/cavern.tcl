@@ -59,25 +59,25 @@ set clock_rc_layer M5
 set cts_max_skew 30
 set register_tree_macros {}
 
-# Slice clock pins take up to ten of these buffers, about 25 ps each at SS and 12 at FF, until
-# the operand outputs meet hold
-set block_clock_buffer BUFx4_ASAP7_75t_R
-set block_clock_buffers 10
+# Clock trunk
+# Low-threshold buffers keep the insertion delay, and with it the window that the 5% derates open
+# at the ports, short. A repeater every 100 um of spine, and delay cells of about 25 ps at SS for
+# balancing the branches.
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_segment 100.0
+set clock_delay_buffer BUFx2_ASAP7_75t_R
+set clock_delay_step 25.0
 
 # Repair
 # Every port budget has a minimum of 0 at the die pins against a mean clock arrival of some
-# 770 ps at SS, so the 5% derates ask for hold delay on every input of the top. The default
-# limit of hold buffers stopped the repair short.
+# 420 ps at SS, so the 5% derates ask for hold delay on the inputs of the top and the slices.
 set hold_margin 5
 set hold_buffer_percent 60
 
 # ECO on the routed top
-# Flat timing of both levels counts the budgets from the mean arrival over the slices' registers
-# too, which runs up to 20 ps earlier at FF than the top's own, and the slice's Liberty view
-# reads input hold about 10 ps better than its netlist. The ECO therefore keeps 10 ps of hold
-# everywhere and 15 ps at slice inputs.
+# Flat timing of both levels found hold inside a slice a few picoseconds worse than the slice's
+# own timing, so the ECO keeps 10 ps of hold everywhere.
 set eco_hold_margin 10
-set eco_block_hold_margin 15
 
 # Routing
 set route_adjustment 0.10

@@ -1,0 +1,343 @@
+# Top clock distribution: trunk along the spine, taps to the slices, local trees for the top's registers
+#
+# The clock enters on the north edge over the middle channel. A root buffer where the channel meets
+# the spine feeds an H-tree along the spine whose leaves sit between each column's two slice clock
+# pins, so that every slice pin is the same wire and buffer count from the root. The spine head and
+# the few registers along the spine hang on branches of their own, which the tree builder fills in,
+# and each branch is then delayed until its registers meet the slices' registers, whose tree inside
+# the slice is known from the slice's views.
+
+set dbu [$block getDbUnitsPerMicron]
+proc um_of {value} {
+  expr {double($value) / $::dbu}
+}
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  list [um_of [expr {([$box xMin] + [$box xMax]) / 2}]] [um_of [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc get_default {dict key default} {
+  if {[dict exists $dict $key]} {
+    return [dict get $dict $key]
+  }
+  return $default
+}
+proc inst_of {object} {
+  if {[catch {$object getName}]} {
+    return [sta::sta_to_db_inst $object]
+  }
+  return $object
+}
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock_trunk: [$inst getName] has no output"
+}
+
+# Sinks of the clock port
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set slice_pins {}
+set local_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $block_master} {
+    lappend slice_pins $iterm
+  } else {
+    lappend local_pins $iterm
+  }
+}
+if {[llength $slice_pins] == 0} {
+  error "clock_trunk: no slice clock pin on [$clock_net getName]"
+}
+
+# Spine between the two rows, columns of slice clock pins
+set spine_y0 -1e9
+set spine_y1 1e9
+set head_x 1e9
+set columns [dict create]
+foreach iterm $slice_pins {
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_y0 [expr {max($spine_y0, [um_of [$box yMax]])}]
+  } else {
+    set spine_y1 [expr {min($spine_y1, [um_of [$box yMin]])}]
+  }
+  set head_x [expr {min($head_x, [um_of [$box xMin]])}]
+  lassign [iterm_center $iterm] x y
+  dict lappend columns [format %.3f $x] $iterm
+}
+set spine_y [expr {($spine_y0 + $spine_y1) / 2.0}]
+set column_xs [lsort -real [dict keys $columns]]
+
+# Trunk cells and the wide-wire rule
+set master [[ord::get_db] findMaster $clock_trunk_buffer]
+set trunk_insts {}
+set trunk_nets [list $clock_net]
+create_ndr -name clock_trunk -width [list M4:$max_layer *2] -spacing [list M4:$max_layer *2]
+
+proc trunk_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::master $name]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $input
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_insts $inst
+  lappend ::trunk_nets $net
+  return $net
+}
+
+foreach iterm [concat $slice_pins $local_pins] {
+  $iterm disconnect
+}
+
+
+# H-tree over the columns, fed straight from the pin
+# Each node sits midway between its outermost children, and the top node where the middle
+# channel meets the spine. Every leaf is a tap between one column's two slice clock pins.
+set node_nets {}
+set taps {}
+proc htree {xs parent level} {
+  if {[llength $xs] == 1} {
+    set x [lindex $xs 0]
+    set ::column_feed($x) $parent
+    set net [trunk_buffer [format "clock_tap_%d" [lsearch $::column_xs $x]] $x $::spine_y $parent]
+    lappend ::taps [lindex $::trunk_insts end]
+    foreach iterm [dict get $::columns $x] {
+      $iterm connect $net
+    }
+    return
+  }
+  set half [expr {[llength $xs] / 2}]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set net [trunk_buffer [format "clock_node_%d_%d" $level [lsearch $::column_xs [lindex $xs 0]]] $x $::spine_y $parent]
+  lappend ::node_nets [list $x $net]
+  htree [lrange $xs 0 [expr {$half - 1}]] $net [expr {$level + 1}]
+  htree [lrange $xs $half end] $net [expr {$level + 1}]
+}
+htree $column_xs $clock_net 0
+
+# Local groups: the spine head west of the slices, and each column's registers along the spine
+proc group_of {x} {
+  if {$x < $::head_x} {
+    return head
+  }
+  set best ""
+  foreach column $::column_xs {
+    if {$best eq "" || abs($x - $column) < abs($x - $best)} {
+      set best $column
+    }
+  }
+  return [lsearch $::column_xs $best]
+}
+set groups [dict create]
+foreach iterm $local_pins {
+  lassign [iterm_center $iterm] x y
+  dict lappend groups [group_of $x] $iterm
+}
+
+# Branch to each group, repeated every trunk_segment microns along the spine
+set group_roots [dict create]
+dict for {group iterms} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [iterm_center $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {$sum_x / [llength $iterms]}]
+  set y [expr {$sum_y / [llength $iterms]}]
+  if {$group eq "head"} {
+    # From the H-tree node nearest to the head's registers
+    set from 1e9
+    foreach node $node_nets {
+      lassign $node node_x node_net
+      if {abs($node_x - $x) < abs($from - $x)} {
+        set from $node_x
+        set feed $node_net
+      }
+    }
+  } else {
+    set column [lindex $column_xs $group]
+    set feed $column_feed($column)
+    set from $column
+  }
+  set steps [expr {int(ceil(abs($x - $from) / $trunk_segment))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    set feed [trunk_buffer clock_${group}_repeater_$step [expr {$from + ($x - $from) * $step / $steps}] $spine_y $feed]
+  }
+  set net [trunk_buffer clock_${group}_local $x $y $feed]
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  dict set group_roots $group [lindex $trunk_insts end]
+}
+
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+detailed_placement
+
+# Local trees: first behind the clock gates, then on the group nets and the ring clock
+# Built in one call, the gated trees were not balanced against the rest and came up to 200 ps
+# late. Built first, they give their gates an insertion delay that the group trees then meet.
+set roots {}
+dict for {group inst} $group_roots {
+  lappend roots [[output_of $inst] getNet]
+}
+set ring_port [$block findBTerm ring_clk]
+if {$ring_port ne "NULL"} {
+  lappend roots [$ring_port getNet]
+}
+set gated_nets {}
+set queue $roots
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      set gated [[output_of $inst] getNet]
+      if {$gated ne "NULL" && [$gated getName] ni $gated_nets} {
+        lappend gated_nets [$gated getName]
+        lappend queue $gated
+      }
+    }
+  }
+}
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets $gated_nets -max_skew $cts_max_skew -apply_ndr none
+}
+clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] -max_skew $cts_max_skew -apply_ndr none
+
+# Branches against the slices
+# Each slice's registers see the slice pin's arrival plus the slice's own mean tree latency. Every
+# branch gets delay cells at its local root's input until its registers' mean arrival is within
+# half a delay cell of the slices' mean at the slow corner. A branch that is later than the
+# slices delays the H-tree instead.
+set slice_latency [dict create]
+foreach corner $corners {
+  set in [open $::slice_views/rf_slice_$corner.latency]
+  dict set slice_latency $corner [string trim [read $in]]
+  close $in
+}
+proc pin_arrival {iterm corner} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "clock_trunk: no clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc slice_mean {corner} {
+  set sum 0.0
+  foreach iterm $::slice_pins {
+    set sum [expr {$sum + [pin_arrival $iterm $corner] + [dict get $::slice_latency $corner]}]
+  }
+  expr {$sum / [llength $::slice_pins]}
+}
+proc group_means {corner} {
+  set ::clock_tree_built 1
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin time} [dict get [::clock_arrival::sinks clk] $corner] {
+    set inst [inst_of [$pin instance]]
+    lassign [$inst getLocation] x y
+    set group [group_of [um_of $x]]
+    dict set sums $group [expr {[get_default $sums $group 0.0] + $time}]
+    dict incr counts $group
+  }
+  dict map {group sum} $sums {expr {$sum / [dict get $counts $group]}}
+}
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc delay_before {inst name count} {
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set pin [buffer_input $inst]
+    set new [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list [$inst getName]/[[$pin getMTerm] getName]] \
+               -location [list [um_of $x] [um_of $y]] -buffer_name $name -net_name $name]
+    set inst [inst_of $new]
+  }
+  return $inst
+}
+
+# Where a branch comes later than the slices, every tap gets the same delay first. Every earlier
+# branch is then brought up to the slices.
+estimate_parasitics -placement
+set added [dict create]
+set balance_log {}
+for {set round 0} {$round < 6} {incr round} {
+  set target [slice_mean ss]
+  set means [group_means ss]
+  lappend balance_log [format "round %d: slices %.1f ps, %s" $round $target \
+                         [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set changed 0
+  if {$latest - $target > $clock_delay_step / 2.0} {
+    set count [expr {int(round(($latest - $target) / $clock_delay_step))}]
+    set taps [lmap tap $taps {delay_before $tap clock_tap_delay $count}]
+    dict incr added taps $count
+    set changed 1
+  } else {
+    dict for {group mean} $means {
+      set count [expr {int(round(($target - $mean) / $clock_delay_step))}]
+      if {$count > 0} {
+        dict set group_roots $group [delay_before [dict get $group_roots $group] clock_${group}_delay $count]
+        dict incr added $group $count
+        set changed 1
+      }
+    }
+  }
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Later repair keeps its hands off the trunk
+foreach inst [$block getInsts] {
+  if {[string match clock_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clock_* [$net getName]] || [$net getName] eq [$clock_net getName]} {
+    set_dont_touch [$net getName]
+  }
+}
+
+# Record
+set out [open $::env(REPORTS)/block_clocks.rpt w]
+foreach corner $corners {
+  puts $out [format "%s: slice registers %.1f ps (pins plus %.1f ps inside)" $corner [slice_mean $corner] \
+               [dict get $slice_latency $corner]]
+  foreach iterm $slice_pins {
+    puts $out [format "  %-10s pin %.1f ps" [[$iterm getInst] getName] [pin_arrival $iterm $corner]]
+  }
+  dict for {group mean} [group_means $corner] {
+    puts $out [format "  group %-5s registers %.1f ps, %d delay cells" $group $mean [get_default $added $group 0]]
+  }
+}
+puts $out "delay cells before each tap: [get_default $added taps 0]"
+puts $out [join $balance_log \n]
+close $out
