@@ -346,8 +346,8 @@ switch $::env(LEVEL) {
     foreach iterm $loads {
       connect $iterm $hold_or
     }
-    record "FORCE_SINGLE on hold1" nor2 $nor $anchor $targets
-    record "FORCE_SINGLE on hold1" inv $inv $anchor $targets
+    record "FORCE_SINGLE on hold1" [$inv getName] $nor $anchor $targets
+    record "FORCE_SINGLE on hold1" [[[lindex $loads 0] getInst] getName] $inv $anchor $targets
   }
 }
 

@@ -138,7 +138,7 @@ def table(header, body, widths=None):
     lines.append("")
     for row in [header] + body:
         for index, cell in enumerate(row):
-            lines.append(("   * - " if index == 0 else "     - ") + str(cell))
+            lines.append((("   * - " if index == 0 else "     - ") + str(cell)).rstrip())
     return lines + [""]
 
 
