@@ -175,3 +175,25 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 6,133
      - :doc:`r11_top_on_new_slice`
+   * - 12
+     - ``8f8b9a4``
+     - rf_slice
+     - B0 ECO
+     - +46.2
+     - 0
+     - +7.5
+     -
+     - 0
+     - 2,527
+     - :doc:`r12_b0_eco`
+   * - 12
+     - ``8f8b9a4``
+     - cavern
+     - B0 ECO
+     - +7.5
+     - 0
+     - +10.0
+     -
+     - 0
+     - 6,133
+     - :doc:`r12_b0_eco`
