@@ -78,9 +78,11 @@ set trunk_insts {}
 set trunk_nets [list $clock_net]
 create_ndr -name clock_trunk -width [list M4:$max_layer *2] -spacing [list M4:$max_layer *2]
 
+# A net must not share its instance's name: the timer's parasitics reader then takes the net's
+# inner nodes for pins of that instance and drops the net's wires.
 proc trunk_buffer {name x y input} {
   set inst [odb::dbInst_create $::block $::master $name]
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_out]
   $net setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
@@ -274,7 +276,7 @@ proc delay_before {inst name count} {
   for {set i 0} {$i < $count} {incr i} {
     set pin [buffer_input $inst]
     set new [insert_buffer -buffer_cell $::clock_delay_buffer -load_pins [list [$inst getName]/[[$pin getMTerm] getName]] \
-               -location [list [um_of $x] [um_of $y]] -buffer_name $name -net_name $name]
+               -location [list [um_of $x] [um_of $y]] -buffer_name $name -net_name ${name}_out]
     set inst [inst_of $new]
   }
   return $inst
