@@ -224,6 +224,21 @@ package cavern_ref_pkg;
       return iss_pipe[2];
     endfunction
 
+    // Reuse-latch clock-gate enables of every slice in the current cycle, latch k of bank b at bit
+    // R*b + k. They follow the stage-B bundle, and in B0 a stalled bundle keeps them closed.
+    function bit [4*R-1:0] latch_gate_enables();
+      bit [4*R-1:0] enables = '0;
+      for (int b = 0; b < 4; b++)
+        for (int k = 0; k < R; k++)
+          enables[R * b + k] = stage_b.lat_ld[b][k] && !(stepping_b0 && stage_b_stall);
+      return enables;
+    endfunction
+
+    // the stage-B bundle is stalled and loads a latch, the case where the steppings differ
+    function bit stalled_latch_load();
+      return stage_b_stall && stage_b.lat_ld != 0;
+    endfunction
+
     static function int bank_of(bit [3:0] w, bit [4:0] r);
       return (int'(r) + int'(w)) % 4;
     endfunction

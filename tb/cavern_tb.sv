@@ -188,6 +188,7 @@ module cavern_tb;
 
   bit        stall_at[longint];
   int        stall_left = 0;
+  bit        stall_hold = 0;
   bit        offer_held = 0;
   bit        req_rst_low = 0;
   bit        req_rst_high = 0;
@@ -251,6 +252,19 @@ module cavern_tb;
   // operand ports seen reading each reuse latch, as bits 5:0
   bit [5:0]  latch_ports[4][R];
 
+  // Cycles in which a stalled bundle loads a reuse latch. Built with LATCH_GATE_PROBE, the bench also
+  // compares the enables of every slice's latch clock gates, read inside the design by the probe, with
+  // the model in every cycle.
+  longint    stalled_load_cycles = 0;
+`ifdef LATCH_GATE_PROBE
+  wire [NUM_SLICES*NUM_LATCHES-1:0] latch_gate_enable;
+  longint    gate_checks = 0;
+
+  cavern_latch_probe u_latch_probe (
+    .enable (latch_gate_enable)
+  );
+`endif
+
   typedef struct {
     longint    cycle;
     bit [1:0]  valid;
@@ -263,6 +277,7 @@ module cavern_tb;
   // ring configuration windows, settled in the clk loop
   real    warp_commit_at = 0;
   real    force_commit_at = 0;
+  real    force_reply_end = 0;
   bit     warp_window = 0;
   bit     force_window = 0;
 
@@ -354,6 +369,17 @@ module cavern_tb;
                      $sformatf("%h", m.opd[j][4 * s + l]),
                      $sformatf("%h", opd_data[768 * s + 128 * j + 32 * l +: 32]));
   endfunction
+
+`ifdef LATCH_GATE_PROBE
+  function automatic void check_latch_gates();
+    bit [NUM_LATCHES-1:0] expected = m.latch_gate_enables();
+    for (int s = 0; s < NUM_SLICES; s++)
+      if (latch_gate_enable[NUM_LATCHES * s +: NUM_LATCHES] !== expected)
+        mismatch($sformatf("latch gate enables of slice %0d%s", s, m.stalled_latch_load() ? ", stalled bundle" : ""),
+                 $sformatf("%b", expected), $sformatf("%b", latch_gate_enable[NUM_LATCHES * s +: NUM_LATCHES]));
+    gate_checks++;
+  endfunction
+`endif
 
   // No operand may leave four or more cycles after a stall cycle
   function automatic void check_stall_rule();
@@ -549,6 +575,7 @@ module cavern_tb;
       value = 1;
       stall_at.delete(cyc);
     end
+    if (stall_hold) value = 1;
     dsp_stall = value;
     stall_hist[cyc] = value && rst_n && m.sync2;
     if (stall_hist.exists(cyc - 8)) stall_hist.delete(cyc - 8);
@@ -693,6 +720,10 @@ module cavern_tb;
       if (iss_valid !== 2'b00) check_expected_operands();
       check_outputs();
       check_stall_rule();
+      if (m.stalled_latch_load()) stalled_load_cycles++;
+`ifdef LATCH_GATE_PROBE
+      check_latch_gates();
+`endif
     end
     stale_seen = m.stale_reads;
     opd_prev = opd_data;
@@ -995,7 +1026,12 @@ module cavern_tb;
 
     // windows that start from the reply
     if (e.header == 8'h81) warp_commit_at = $realtime + 8 * ring_period_ns + 3 * period_ns;
-    if (e.header == 8'h80) force_commit_at = $realtime + 5 * period_ns;
+    // The reply ends at the next rising ring_clk edge, and FORCE_SINGLE must act from the fourth
+    // rising clk edge after that. The model takes the new value before it steps that edge.
+    if (e.header == 8'h80) begin
+      force_reply_end = $realtime + ring_period_ns / 2.0;
+      force_commit_at = force_reply_end + 3.5 * period_ns + 0.001;
+    end
     if (e.header == 8'h83 && snap_replies_due > 0) begin
       snap_replies_due--;
       if (snap_replies_due == 0) begin
@@ -2088,6 +2124,40 @@ module cavern_tb;
     wait_idle();
   endtask
 
+  // Eight warps wait in their buffers behind a held stall while CTRL.FORCE_SINGLE is written. The
+  // stall falls so that the first free edge is the fourth rising clk edge after the reply, where the
+  // new value must be in effect. The two oldest warps fit as a pair, so they issue alone in B0 with
+  // the bit set and together otherwise.
+  task automatic force_single_change(bit value);
+    bit [1:0] expected = (b0 && value) ? 2'b01 : 2'b11;
+    traffic = 0;
+    stall_pct = 0;
+    wait_idle();
+    stall_hold = 1;
+    for (int w = 0; w < 8; w++) send(make_op(w, 0, 0, reg_in_bank(w, w % 4, 1), -1, -1));
+    wait_sent();
+    wait_cycles(4);
+
+    force_reply_end = 0;
+    ring_frame(1, 0, 0, 16'(value));
+    ring_frame(0, 0, 0, 0);
+    wait (force_reply_end > 0);
+    while ($realtime <= force_reply_end) @(posedge clk);
+    @(posedge clk);
+    iss_log.delete();
+    log_issues = 1;
+    stall_hold = 0;
+    wait_idle();
+    log_issues = 0;
+    ring_wait();
+
+    if (iss_log.size() == 0)
+      fail($sformatf("nothing issued after FORCE_SINGLE was written as %0d", value));
+    else if (iss_log[0].valid != expected || iss_log[0].warp0 != 0 || (expected[1] && iss_log[0].warp1 != 1))
+      fail($sformatf("first issue after FORCE_SINGLE was written as %0d: iss_valid %b warps %0d %0d, expected %b warps 0 1",
+                     value, iss_log[0].valid, iss_log[0].warp0, iss_log[0].warp1, expected));
+  endtask
+
   task automatic test_force_single();
     longint duals;
     fill_registers();
@@ -2097,24 +2167,77 @@ module cavern_tb;
     wait_cycles(400);
     if (dut_dual_cycles == 0) fail("no dual issue with FORCE_SINGLE clear");
 
-    ring_frame(1, 0, 0, 16'h0001);
-    ring_frame(0, 0, 0, 0);
-    ring_wait();
-    wait_cycles(10);
+    force_single_change(1);
     duals = dut_dual_cycles;
+    stall_pct = 1;
+    traffic = 1;
     wait_cycles(600);
     if (b0 && dut_dual_cycles != duals) fail("dual issue with FORCE_SINGLE set in B0");
     if (!b0 && dut_dual_cycles == duals) fail("FORCE_SINGLE stopped dual issue in A0");
 
-    ring_frame(1, 0, 0, 16'h0000);
-    ring_frame(0, 0, 0, 0);
-    ring_wait();
-    wait_cycles(10);
+    force_single_change(0);
     duals = dut_dual_cycles;
+    stall_pct = 1;
+    traffic = 1;
     wait_cycles(400);
     if (dut_dual_cycles == duals) fail("no dual issue after FORCE_SINGLE cleared");
     traffic = 0;
     wait_idle();
+  endtask
+
+  // A bundle that loads a reuse latch, held by dsp_stall from its grant for len cycles. A read of the
+  // same register follows, which must hit the latch and return the register's value.
+  task automatic stalled_load(bit [95:0] first_op, bit [95:0] second_op, int warp, int rg, int offset, int len,
+                              string what);
+    bit [95:0] reader = make_op(warp, 0, 0, rg, -1, -1);
+    grant_stall_warp = first_op[3:0];
+    grant_stall_offset = offset;
+    grant_stall_len = len;
+    send(first_op);
+    if (second_op != 0) send(second_op);
+    wait_sent();
+    wait_idle();
+    if (!tag_held(warp, rg)) fail($sformatf("%s: warp %0d r%0d did not load a latch", what, warp, rg));
+    expect_operand(reader, 0, {what, ", read from the latch"});
+    run_op(reader);
+  endtask
+
+  // Stalled bundles that load reuse latches: a flagged miss alone in each bank, in slot 1 of a pair,
+  // and in the second bundle of a two-read operation, each held for one and for three cycles. Random
+  // traffic with many reuse flags and stalls follows.
+  task automatic test_latch_stall();
+    fill_registers();
+    for (int len = 1; len <= 3; len += 2) begin
+      for (int b = 0; b < 4; b++) begin
+        int w = b + 4 * (len / 3);
+        int r = reg_in_bank(w, b, 2 + len);
+        stalled_load(make_op(w, 0, 0, r, -1, -1, 1), '0, w, r, 0, len, $sformatf("bank %0d alone, stall %0d", b, len));
+      end
+
+      // A stall until both operations sit in their buffers, so that they leave as a pair
+      for (int c = 1; c <= 6; c++) stall_at[cyc + c] = 1;
+      stalled_load(make_op(9, 0, 0, reg_in_bank(9, 0, 4), -1, -1), make_op(10, 0, 0, reg_in_bank(10, 2, len + 1), -1, -1, 1),
+                   10, reg_in_bank(10, 2, len + 1), 0, len, $sformatf("slot 1 of a pair, stall %0d", len));
+
+      // B reads bank 1 after A, so its load goes with the second bundle, which the stall holds
+      stalled_load(make_op(11, 0, 0, reg_in_bank(11, 1, 0), reg_in_bank(11, 1, len + 3), -1, 0, 1), '0,
+                   11, reg_in_bank(11, 1, len + 3), 1, len, $sformatf("second bundle, stall %0d", len));
+      wait_idle();
+    end
+
+    traffic = 1;
+    reuse_pct = 60;
+    hot_size = 4;
+    hot_pct = 80;
+    multi_pct = 30;
+    stall_pct = 10;
+    stall_len_max = 4;
+    wait_cycles(800);
+    traffic = 0;
+    stall_pct = 0;
+    wait_idle();
+    if (stalled_load_cycles < 20)
+      fail($sformatf("only %0d cycles with a stalled latch load", stalled_load_cycles));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2159,6 +2282,7 @@ module cavern_tb;
       "reuse": test_reuse();
       "latch_rules": test_latch_rules();
       "force_single": test_force_single();
+      "latch_stall": test_latch_stall();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2181,6 +2305,10 @@ module cavern_tb;
     $display("%0d operations sent by the decoder, %0d of them against dec_free on purpose", unforced_sends + forced_sends,
              forced_sends);
     $display("%0d operand words compared in issue cycles", operand_words);
+    $display("%0d cycles with a stalled latch load", stalled_load_cycles);
+`ifdef LATCH_GATE_PROBE
+    $display("latch gate enables of %0d slices compared in %0d cycles", NUM_SLICES, gate_checks);
+`endif
     $display("FIGURE cycles %0d", cyc);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
