@@ -30,7 +30,8 @@
       "+test=head_of_line +seed=8 +stepping=b0",
       "+test=reuse +seed=9 +stepping=b0",
       "+test=force_single +seed=10 +stepping=b0",
-      "+test=latch_rules +seed=11 +stepping=b0"
+      "+test=latch_rules +seed=11 +stepping=b0",
+      "+test=latch_stall +seed=12 +stepping=b0"
     ]
   },
   "spec": "doc/interface.rst",

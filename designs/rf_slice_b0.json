@@ -25,7 +25,8 @@
       "+test=ring_regs +seed=7 +stepping=b0",
       "+test=head_of_line +seed=8 +stepping=b0",
       "+test=reuse +seed=9 +stepping=b0",
-      "+test=force_single +seed=10 +stepping=b0"
+      "+test=force_single +seed=10 +stepping=b0",
+      "+test=latch_stall +seed=12 +stepping=b0"
     ]
   },
   "spec": "doc/plan.rst",

@@ -214,3 +214,73 @@ b0_top_views: $(B0_TOP)/final/final.odb
 	  $(PNR_RUN) flow/views.tcl > $(B0_TOP_VIEWS)/$$view.log 2>&1 || { tail -20 $(B0_TOP_VIEWS)/$$view.log; exit 1; }; \
 	done
 endif
+
+# Testbench runs of B0 and A0, with the probe of the reuse-latch clock gates built in. The RTL's
+# clock gate is a kit cell, which the kit's own model simulates.
+.PHONY: b0_bench b0_bench_verilator b0_sim_netlist
+
+B0_BENCH := $(B0_DIR)/bench
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_SOURCES := tb/cavern_ref.sv tb/cavern_latch_probe.sv tb/cavern_tb.sv
+
+# $(call rtl_bench_files,RTL_DIR)
+define rtl_bench_files
+	@mkdir -p $(@D)
+	@{ echo +define+LATCH_GATE_PROBE; \
+	   echo $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	   echo $(1)/cavern_pkg.sv; \
+	   ls $(1)/common/*.sv $(1)/models/*.sv $(1)/slice/*.sv $(1)/top/*.sv; \
+	   echo $(BENCH_SOURCES) | tr ' ' '\n'; } > $@
+endef
+
+$(B0_BENCH)/a0.f: $(A0_SOURCES) $(BENCH_SOURCES) eco/b0.mk
+	$(call rtl_bench_files,rtl)
+
+$(B0_BENCH)/b0.f: $(B0_RTL)/patched $(BENCH_SOURCES) eco/b0.mk
+	$(call rtl_bench_files,$(B0_RTL))
+
+b0_bench: $(B0_BENCH)/a0.f $(B0_BENCH)/b0.f
+	eco/b0_bench.sh --out $(B0_BENCH)/simulator \
+	  --a0 "$(call BENCH_SIM,$(B0_BENCH)/a0.f,cavern_tb)" --b0 "$(call BENCH_SIM,$(B0_BENCH)/b0.f,cavern_tb)"
+
+# The same runs in Verilator, which the sign-off command runs the testbench in. The C++ is compiled
+# without optimization, which takes about a minute and a half for each design against ten minutes
+# with Verilator's default, and the runs still take about a second each.
+VERILATOR ?= verilator
+VERILATOR_BUILD = $(VERILATOR) --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module cavern_tb \
+  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+$(B0_BENCH)/verilator/%/Vcavern_tb: $(B0_BENCH)/%.f
+	@echo "== b0 verilator build $*"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@$(VERILATOR_BUILD) -Mdir $(@D) -f $< > $(B0_BENCH)/verilator_$*.log 2>&1 \
+	  || { tail -20 $(B0_BENCH)/verilator_$*.log; exit 1; }
+
+b0_bench_verilator: $(B0_BENCH)/verilator/a0/Vcavern_tb $(B0_BENCH)/verilator/b0/Vcavern_tb
+	eco/b0_bench.sh --out $(B0_BENCH)/verilator \
+	  --a0 $(B0_BENCH)/verilator/a0/Vcavern_tb --b0 $(B0_BENCH)/verilator/b0/Vcavern_tb
+
+# B0 runs on netlists: make b0_sim_netlist B0_NETLISTS="TOP.v SLICE.v", or the slice netlist alone,
+# which then runs under the B0 RTL of the top. The kit models RVT cells only, and the other flavours
+# have the same logic, so the netlists are copied with RVT cell names.
+B0_NETLISTS ?=
+B0_NETLIST_SIM := $(B0_DIR)/netlist_sim
+
+b0_sim_netlist: $(B0_RTL)/patched
+	@test -n "$(B0_NETLISTS)" || { echo "b0_sim_netlist: name the netlists in B0_NETLISTS"; exit 2; }
+	@rm -rf $(B0_NETLIST_SIM) && mkdir -p $(B0_NETLIST_SIM)
+	@top_rtl="$(B0_RTL)/common/*.sv $(B0_RTL)/top/*.sv"; copies=""; index=0; \
+	for netlist in $(B0_NETLISTS); do \
+	  copy=$(B0_NETLIST_SIM)/netlist$$index.v; index=$$((index + 1)); \
+	  sed -E 's/\b(\w+)_ASAP7_75t_(SL|L)\b/\1_ASAP7_75t_R/g' $$netlist > $$copy || exit 1; \
+	  if grep -q '^module cavern\b' $$copy; then top_rtl=""; fi; \
+	  copies="$$copies $$copy"; \
+	done; \
+	tclsh eco/latch_gate_probe.tcl $(B0_NETLIST_SIM)/cavern_latch_probe.sv $$copies || exit 1; \
+	{ echo +define+LATCH_GATE_PROBE; \
+	  ls $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v $(KIT_MODELS)/empty.v; \
+	  echo rtl/models/fakeregfile_128x64.sv $(B0_RTL)/cavern_pkg.sv; \
+	  if [ -n "$$top_rtl" ]; then ls $$top_rtl; fi; \
+	  echo $$copies tb/cavern_ref.sv $(B0_NETLIST_SIM)/cavern_latch_probe.sv tb/cavern_tb.sv; \
+	} | tr ' ' '\n' | grep -v '^$$' > $(B0_NETLIST_SIM)/files.f
+	eco/b0_bench.sh --out $(B0_NETLIST_SIM) --b0 "$(call BENCH_SIM,$(B0_NETLIST_SIM)/files.f,cavern_tb)"
