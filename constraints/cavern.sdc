@@ -62,8 +62,17 @@ set ring_scan_out [get_ports {scan_out[28]}]
 
 # Port budgets, from the mean clock arrival at the registers
 # Before the tree is built at_mean_arrival gives a plain -clock. The flow sets clock_tree_built and reads the file again after it.
-set core_outside [at_mean_arrival clk]
-set ring_outside [at_mean_arrival ring_clk]
+#
+# Flat timing of both levels sets reference_pins to the registers that the top's own sign-off chose,
+# so that it counts from the same reference and not from a mean taken over the slices' registers too.
+proc port_reference {clock} {
+    if {[info exists ::reference_pins] && [dict exists $::reference_pins $clock]} {
+        return [list -clock $clock -reference_pin [get_pins [dict get $::reference_pins $clock]]]
+    }
+    return [at_mean_arrival $clock]
+}
+set core_outside [port_reference clk]
+set ring_outside [port_reference ring_clk]
 
 if {$sdc_mode eq "shift"} {
     # Core ports

@@ -33,6 +33,29 @@ for {set slice 0} {$slice < 8} {incr slice} {
   read_spef -path u_slice$slice $slice_dir/parasitics/$spef_corner.spef
 }
 
+# Port budgets count from the register that the top's sign-off took as its reference at this
+# mode and corner, read from the constraints as that run applied them
+set effective $top_dir/timing/$mode/$spef_corner/effective.sdc
+if {![file exists $effective]} {
+  error "flat_timing: $effective is missing"
+}
+set in [open $effective]
+set ::reference_pins [dict create]
+while {[gets $in line] >= 0} {
+  if {[regexp {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    if {![dict exists $::reference_pins $clock]} {
+      dict set ::reference_pins $clock $pin
+    }
+  }
+}
+close $in
+foreach clock {clk ring_clk} {
+  if {![dict exists $::reference_pins $clock]} {
+    error "flat_timing: no reference register of $clock in $effective"
+  }
+  puts "reference of $clock: [dict get $::reference_pins $clock]"
+}
+
 # Constraints of the top in the chosen mode, after the tree
 set ::constraint_mode $mode
 set ::clock_tree_built 1
@@ -48,6 +71,9 @@ set hold [worst_slack -min]
 set out [open $report w]
 puts $out [format "%s %s setup wns %.1f tns %.1f hold wns %.1f" $mode $corner $setup \
              [total_negative_slack -max] $hold]
+dict for {clock pin} $::reference_pins {
+  puts $out "reference of $clock: $pin"
+}
 close $out
 report_checks -path_delay max -group_path_count 5 -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
