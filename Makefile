@@ -6,6 +6,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 BUILD ?= build/$(LEVEL)
 SDC   ?= constraints/$(LEVEL).sdc
 VIEWS ?= build/rf_slice/views

@@ -30,7 +30,8 @@
       "+test=head_of_line +seed=8",
       "+test=reuse +seed=9",
       "+test=force_single +seed=10",
-      "+test=latch_rules +seed=11"
+      "+test=latch_rules +seed=11",
+      "+test=latch_stall +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,7 +25,9 @@
       "+test=ring_regs +seed=7",
       "+test=head_of_line +seed=8",
       "+test=reuse +seed=9",
-      "+test=force_single +seed=10"
+      "+test=force_single +seed=10",
+      "+test=latch_rules +seed=11",
+      "+test=latch_stall +seed=12"
     ]
   },
   "spec": "doc/plan.rst",
