@@ -525,18 +525,55 @@ Clock trees
 
 Each level builds its own ``clk`` tree. In the slice the register-file macros are taken off the tree builder's macro
 tree and each gets a leaf buffer of its own beside the nearest register leaf, so they are clocked with the registers.
-The slice's mean arrival at its registers is 165 ps at SS and 93 ps at FF, from the clock pin. The flow writes it
+The slice's mean arrival at its registers is 168 ps at SS and 97 ps at FF, from the clock pin. The flow writes it
 beside the slice's timing views, one file for each corner.
 
-At the top the tree reaches some 4,150 registers in the spine head and along the spine, and the eight slice clock
-pins, with a mean arrival of about 740 ps at SS and 450 ps at FF. Both levels count their port budgets from the mean
-arrival at their own registers, so a slice's registers should see the clock when the top's registers do. Because
-the minimum budgets are 0 at the die pins, the 5% derates then leave a window of some 70 ps at SS: a slice that runs
-early needs hold delay on its 768 operand outputs, one that runs late on its 284 writeback inputs. The tree stage
-therefore adds buffers in front of each slice clock pin (two to four in run 8) until the operand outputs meet hold,
-and hold repair puts the rest of the window on the writeback inputs, where the 4.32 um edge strips hold the buffers
-under their pins. The top's own input ports need the same hold delay, which is why hold repair at the top may use up
-to 60% more buffers than the flow's default allows.
+Both levels count their port budgets from the mean clock arrival at their own registers, and the minimum budgets
+are 0 at the die pins. A port path therefore launches at the reference register's early arrival and is captured at
+the late arrival of a register near the mean, and the 5% derates open a hold window of a tenth of the insertion
+delay at every port, slice ports included. The top's tree is built to make that insertion short and to put the
+slices' registers where the top's registers are.
+
+The clock pin stands on the north edge over the channel between the second and third slice columns, where the
+middle of the slices' clock pins lies. The slices' clock pins face the spine, so the clock reaches the spine in
+about 75 um and every slice column within half the die's width. On the west edge with the other control pins, the
+whole spine's length came in front of the far slices. A script builds the trunk along the spine from
+low-threshold BUFx12f buffers with double-width, double-spacing wires: an H-tree whose top node sits where the
+channel meets the spine, two nodes 169 um to each side, and a tap between the two slice clock pins of each column
+85 um further, so every slice pin is three buffers and about 330 um of wire from the clock pin. The spine head hangs
+on a branch from the nearest H-tree node with a repeater every 100 um, and the registers along the spine on
+branches from their column's node. The tree builder fills in each branch, the gated trees behind the scheduler's
+16 clock gates first, so that each gate carries its subtree's delay when the branch above it is balanced. The
+script then measures each branch's registers against the slices' registers (pin arrival plus the slice's own mean)
+and adds BUFx2 delay cells, about 25 ps each at SS, before the branch or before every tap, until they meet.
+
+.. list-table:: Insertion delay and window, mean register arrival from the clock pin (late)
+   :header-rows: 1
+
+   * - corner
+     - slice pin
+     - inside the slice
+     - slice registers
+     - top registers
+     - window (10%)
+   * - SS
+     - 238 ps
+     - 168 ps
+     - 406 ps
+     - 414 ps
+     - 41 ps
+   * - FF
+     - 147 ps
+     - 97 ps
+     - 244 ps
+     - 256 ps
+     - 26 ps
+
+The default tree from a west-edge pin had 708 ps at SS and 429 ps at FF, a window of about 71 ps and 43 ps, which
+took 16,600 hold buffers in the top. With the trunk the top takes about 11,300, most of them in the ECO, which keeps
+10 ps of hold at every endpoint. The slice's own tree is now 40% of the insertion. Built from low-threshold cells it
+could lose about 40 ps at SS, which would narrow the window by 4 ps, and it is left as it is because the slice is
+signed off.
 
 Resets
 ------

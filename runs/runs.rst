@@ -197,3 +197,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 6,133
      - :doc:`r12_b0_eco`
+   * - 14
+     - ``465e187``
+     - cavern
+     - sign-off, slack and electrical only
+     - +45.2
+     - 0
+     - +10.3
+     - 127
+     - 0
+     - 5,731
+     - :doc:`r14_top_clock_trunk`
