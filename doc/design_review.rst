@@ -4,7 +4,8 @@ Cavern-RF design review
 The plan was reviewed against the statement of work by reviewers who had no part in it. Each finding below comes
 with the case that fails, and each fix is now in the plan or in the Cavern-RF interface. No requirement was eased.
 Rows R11 to R18 were found later, while writing the plan and model-checking the ordering rules, and rows R19 to R22
-in a second review of the plan.
+in a second review of the plan. Rows C1 to C4 come from a review of the layouts after the first sign-off runs, and
+row B1 from the B0 respin.
 
 Bench runs are named by their testbench test. Layout findings are covered by the project's floorplan check
 (scripts/check_floorplan), which runs in CI on every placed level, and by the slice's sign-off ``ir`` item.
@@ -199,3 +200,42 @@ Bench runs are named by their testbench test. Layout findings are covered by the
      - Every run: the bench's decoder keeps to this rule and a check fails whenever the queue head waits for a full
        buffer, which fires with ``+fault=decoder_late_free``. ``head_of_line``: warp 5's second operation is held
        until ``dec_free[5]`` shows 1 after the first one issues, while the other warps stream.
+   * - C1
+     - The top's default clock tree runs from a west-edge pin along the whole spine, about 708 ps at SS. With port
+       budgets counted from the mean arrival and a minimum of 0 at the die pins, the 5% derates open a 71 ps hold
+       window at every port of the top and the slices. Hold repair filled it with 16,600 buffers, and on
+       ``wb_warp`` four of them left setup 7.5 ps short (run 11).
+     - serious
+     - The clock pin moves over the middle channel and a scripted H-tree along the spine reaches every slice pin
+       through three buffers, with branches for the spine head and the spine's registers balanced to the slices'
+       registers (plan, section Clock trees). Insertion is 414 ps at SS and the window 41 ps.
+     - Run 14: sign-off setup +45.2 ps and hold +10.3 ps; ``make clock_skew``.
+   * - C2
+     - The slice's Liberty view was timed on the router's own extraction, which read the slice's output paths up to
+       6.6 ps slower in hold than sign-off's extraction, so the top read those paths optimistically.
+     - moderate
+     - The views are timed on sign-off's extraction. The top's ECO dropped its extra 15 ps at slice inputs, and
+       flat timing counts from the top's own reference register.
+     - ``make view_check`` (view and netlist within 0.41 ps on every port at SS and FF), ``view_check_case``;
+       flat timing of run 14.
+   * - C3
+     - The top's static drop is 3.6% per rail against its 2% share (run 9), and the two levels together reach
+       4.3% against 3%. The drop at the slice pins had not been split by layer and via level.
+     - serious
+     - Split by layer and via level from a sign-off run, and the largest term fixed at its cause (plan, section
+       Power).
+     - Sign-off ``ir`` item of the top; the pending list holds the best figure while it misses.
+   * - C4
+     - The statement estimates 209,000 cells, and the frozen RTL synthesizes to about 118,000.
+     - minor
+     - None in the design. The plan, section Size, counts cells by unit at both levels and derives the count; no
+       logic is added to reach a size.
+     - ``tools/cell_count.sh`` at the commit that the plan names.
+   * - B1
+     - The B0 change at the top uses the only NOR2 of its spare group. The nearest other groups are farther, and
+       the largest distance from any point to a complete spare group grows from 19.9 um to 25.3 um, over the 25 um
+       target.
+     - minor
+     - None in the metal-only respin, which may add no cell. Every top group holds one NOR2, so the next stepping
+       that adds cells should give the groups two.
+     - Spare-cell map of the top, generated after the B0 ECO.

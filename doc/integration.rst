@@ -9,7 +9,10 @@ Outline and pins
 ----------------
 
 The block is 723.168 x 149.040 um (run 9) and uses M1 to M7 for signals. M8 and M9 carry
-power only. The decoder, release, stall, issue, ring and scan pins are on the west edge. The writeback and operand
+power only. The clock pin ``clk`` stands on the north edge at x = 389.052 um, on M5, over the channel between slices
+1 and 2. There the clock reaches the spine in 75 um and every slice within half the die's width, where a pin on the
+west edge put the whole spine's length in front of the far slices (plan, section Clock trees). The decoder,
+release, stall, issue, reset, ring and scan pins are on the west edge. The writeback and operand
 pins of each slice stand on the north edge (slices 0 to 3, west to east) or the south edge (slices 4 to 7), directly
 above the lanes they serve, on M5. The load/store return bus of the core may use one M6 band over each slice row, a
 third of the slice height wide over the macros; the block keeps M6 clear there and over the channels between slices.
@@ -18,8 +21,9 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.111 ns and ``ring_clk`` at 10 ns, asynchronous to each other. Port budgets count from the mean
-clock arrival at the block's registers, so the core's clock tree must deliver ``clk`` to the block pin with the
-latency given in the block's timing view. Both resets are asserted asynchronously and released synchronously inside
+clock arrival at the block's registers, about 414 ps at SS and 256 ps at FF from the ``clk`` pin (run 14), so the
+core's clock tree must deliver ``clk`` to the block pin that much ahead of the core's own registers, as the block's
+timing view states. Both resets are asserted asynchronously and released synchronously inside
 the block. At power-up the ring reset must end at least 16 ``ring_clk`` cycles before the core reset ends. A reset
 of either domain alone is allowed at any time and behaves as the interface's reset tables state.
 

@@ -477,7 +477,8 @@ Die outline
      - 149.040
 
 The spine head is sized from the top's synthesized cell area at 50% density, with 30% added for timing repair and
-the scan flops, and is never narrower than 40 um. The spine is 12 um nominal and is cut to 10.8 um so that the north
+the scan flops, which gave 56.16 um at RTL freeze. The outline was then frozen: the head keeps that width, and the
+flow reports the width that the synthesized area would ask for. The spine is 12 um nominal and is cut to 10.8 um so that the north
 row stays on the placement grid. The east slices end at the core edge, so that no strip of rows too thin for a spare
 group is left.
 

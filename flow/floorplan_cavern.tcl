@@ -48,7 +48,8 @@ set scan_area [expr {$flops * ([$scan_cell getWidth] - [$plain_cell getWidth]) *
                        / double($dbu * $dbu)}]
 set head_area [expr {($cell_area * (1.0 + $repair_growth) + $scan_area) / $head_utilization}]
 set estimated_height [expr {2 * ($edge_gap + $slice_height) + $spine_height}]
-set head [snap_up [expr {max($spine_head_width, $head_area / $estimated_height)}] $x_step]
+set head_needed [snap_up [expr {$head_area / $estimated_height}] $x_step]
+set head [snap_up $spine_head_width $x_step]
 set die_width [snap_up [expr {$head + 4 * $slice_width + 3 * $slice_channel + $east_gap}] $x_step]
 set south_y $edge_gap
 # The spine is cut down to the largest height, at most the nominal one, that keeps the north
@@ -60,7 +61,8 @@ set out [open $reports/outline.rpt w]
 puts $out [format "slice %.3f x %.3f um" $slice_width $slice_height]
 puts $out [format "top cells %.1f um2, %d flops, scan swap %.1f um2, repair allowance %.0f%%" \
              $cell_area $flops $scan_area [expr {100 * $repair_growth}]]
-puts $out [format "spine head %.1f um2 at %.0f%% density" $head_area [expr {100 * $head_utilization}]]
+puts $out [format "spine head %.1f um2 at %.0f%% density, %.3f um wide at the estimated height" $head_area \
+             [expr {100 * $head_utilization}] $head_needed]
 puts $out [format "spine head %.3f um, channels %.3f um, spine %.3f um, edges %.3f um" \
              $head $slice_channel $spine $edge_gap]
 puts $out [format "die %.3f x %.3f um" $die_width $die_height]

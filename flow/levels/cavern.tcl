@@ -8,9 +8,11 @@ set top_module cavern
 # east slices end at the core edge, so that no strip of rows too thin for a spare group is left.
 set block_master rf_slice
 set slice_index_pattern {(\d+)\D*$}
-set spine_head_width 40.0
 set head_utilization 0.5
 set repair_growth 0.30
+# The outline is frozen with the RTL. The head width that the synthesized area asks for is still
+# worked out and reported, but the head keeps this width, so that the die stays at its locked area.
+set spine_head_width 56.16
 set slice_channel 10.8
 set spine_height 12.0
 set edge_gap 4.32
