@@ -208,3 +208,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 5,731
      - :doc:`r14_top_clock_trunk`
+   * - 15
+     - ``882afb9``
+     - rf_slice
+     - sign-off, whole run
+     - +71.0
+     - 0
+     - +8.0
+     - 5
+     - 0
+     - 2,527
+     - :doc:`r15_slice_signoff`
