@@ -235,25 +235,46 @@ ci:
 	$(MAKE) LEVEL=cavern synth
 	signoff run signoff/cavern.toml --early build/cavern/synth/synth.v --out $(CI_OUT)/early_cavern
 
-# Sign-off of both levels from a clean build: each level to GDS, the sign-off command, and the
-# project's own checks (floorplan and scan, scan shift, four-state reset, flat timing, skew)
-.PHONY: signoff
+# Sign-off of both steppings of both levels from a clean build: each level to GDS, B0 by its ECO on
+# A0's routed databases, the sign-off command on all four configurations, and the project's own
+# checks. Every step runs; the target fails at the end if any step failed.
+.PHONY: signoff power_sources_check
+
+power_sources_check:
+	@tclsh signoff/power_sources.tcl build/cavern/pdn/pdn.def | cmp -s - signoff/cavern_power.toml \
+	  || { echo "signoff/cavern_power.toml does not match the grid: run signoff/power_sources.tcl"; exit 1; }
+
+SIGNOFF_STEPS := \
+  "$(MAKE) slice" \
+  "signoff run signoff/rf_slice.toml" \
+  "$(MAKE) LEVEL=rf_slice check_floorplan" \
+  "$(MAKE) LEVEL=rf_slice scan_sim" \
+  "$(MAKE) LEVEL=rf_slice reset_sim_place" \
+  "$(MAKE) view_check" \
+  "$(MAKE) top" \
+  "$(MAKE) power_sources_check" \
+  "signoff run signoff/cavern.toml" \
+  "$(MAKE) LEVEL=cavern check_floorplan" \
+  "$(MAKE) LEVEL=cavern scan_sim" \
+  "$(MAKE) LEVEL=cavern reset_sim_place" \
+  "$(MAKE) flat_timing" \
+  "$(MAKE) clock_skew" \
+  "$(MAKE) LEVEL=rf_slice b0_level" \
+  "signoff run signoff/rf_slice_b0.toml" \
+  "$(MAKE) LEVEL=cavern b0_level" \
+  "signoff run signoff/cavern_b0.toml" \
+  "$(MAKE) LEVEL=rf_slice equiv_b0" \
+  "$(MAKE) LEVEL=cavern equiv_b0" \
+  "$(MAKE) xor_base" \
+  "$(MAKE) view_pins" \
+  "$(MAKE) b0_sim_netlist B0_NETLISTS=build/b0/cavern/final/final.v\ build/b0/rf_slice/final/final.v"
 
 signoff:
-	$(MAKE) slice
-	signoff run signoff/rf_slice.toml
-	$(MAKE) LEVEL=rf_slice check_floorplan
-	$(MAKE) LEVEL=rf_slice scan_sim
-	$(MAKE) LEVEL=rf_slice reset_sim_place
-	$(MAKE) top
-	tclsh signoff/power_sources.tcl build/cavern/pdn/pdn.def | cmp -s - signoff/cavern_power.toml \
-	  || { echo "signoff/cavern_power.toml does not match the grid: run signoff/power_sources.tcl"; exit 1; }
-	signoff run signoff/cavern.toml
-	$(MAKE) LEVEL=cavern check_floorplan
-	$(MAKE) LEVEL=cavern scan_sim
-	$(MAKE) LEVEL=cavern reset_sim_place
-	$(MAKE) flat_timing
-	$(MAKE) clock_skew
+	@status=0; failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; eval "$$step" || { status=1; failed="$$failed\n  $$step"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then printf "make signoff: failed steps:$$failed\n"; else echo "make signoff: every step passed"; fi; \
+	exit $$status
 
 # Flat timing of the top with its eight slices, from each level's sign-off netlist and parasitics
 FLAT_OUT := build/flat_timing
