@@ -1,55 +1,487 @@
 Cavern-RF integration notes
 ===========================
 
-Cavern-RF is delivered as one hardened block, ``cavern``, that contains eight placed copies of the lane slice
-``rf_slice``. The shader core instantiates it four times per processing block. These notes give what the core needs
-beyond the port list of the Cavern-RF interface.
+Cavern-RF is one hardened block, ``cavern``, placed once in each processing block and so four times in each shader
+core. The scheduler sits in a spine head at the west end, and a spine runs east from it between two mirrored rows of
+four hardened lane slices (``rf_slice``). Slices 0 to 3 form the north row and slices 4 to 7 the south row, each row
+numbered from west to east, and every slice holds eight register-file macros. The block is 723.168 x 149.040 um,
+routes its signals on M1 to M7 and keeps M8 and M9 for power. What the ports and ring registers do is given in the
+Cavern-RF interface. These notes add what the chip needs to place, clock, power, test and time the block.
+
+The slice is signed off (run 15). The top is not. Its last whole sign-off run (run 9) failed, and its static IR drop
+is still open (section Power). Run 14 passed the top's timing and electrical checks with the clock entry described
+below, but it ran no other check.
 
 Outline and pins
 ----------------
 
-The block is 723.168 x 149.040 um (run 9) and uses M1 to M7 for signals. M8 and M9 carry
-power only. The clock pin ``clk`` stands on the north edge at x = 389.052 um, on M5, over the channel between slices
-1 and 2. There the clock reaches the spine in 75 um and every slice within half the die's width, where a pin on the
-west edge put the whole spine's length in front of the far slices (plan, section Clock trees). The decoder,
-release, stall, issue, reset, ring and scan pins are on the west edge. The writeback and operand
-pins of each slice stand on the north edge (slices 0 to 3, west to east) or the south edge (slices 4 to 7), directly
-above the lanes they serve, on M5. The load/store return bus of the core may use one M6 band over each slice row, a
-third of the slice height wide over the macros; the block keeps M6 clear there and over the channels between slices.
+Every signal pin stands on the west, north or south edge, and the east edge has none. The counts are from the routed
+top at commit ``2cf169a``, where the outline was frozen at the locked die area.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk`` runs at 1.111 ns and ``ring_clk`` at 10 ns, asynchronous to each other. Port budgets count from the mean
-clock arrival at the block's registers, about 414 ps at SS and 256 ps at FF from the ``clk`` pin (run 14), so the
-core's clock tree must deliver ``clk`` to the block pin that much ahead of the core's own registers, as the block's
-timing view states. Both resets are asserted asynchronously and released synchronously inside
-the block. At power-up the ring reset must end at least 16 ``ring_clk`` cycles before the core reset ends. A reset
-of either domain alone is allowed at any time and behaves as the interface's reset tables state.
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - M4
+     - 417
+     - decoder, release, stall, issue, resets, ring and scan
+   * - north
+     - M5
+     - 4,209
+     - ``clk``, and ``opd_data`` and ``wb_*`` of slices 0 to 3
+   * - south
+     - M5
+     - 4,208
+     - ``opd_data`` and ``wb_*`` of slices 4 to 7
+   * - east
+     - --
+     - 0
+     -
 
-The execution pipes must raise ``dsp_stall`` four cycles before they can take no more operands, and release a
-register no earlier than the last slice's writeback of it. ``rst_n`` must stay low until the pipes have drained or
-discarded every writeback and release of work issued before the reset. The decoder chooses each cycle's operation
-from the previous cycle's ``dec_free``, under the rule in the interface, section Input queue.
+The west pins are 0.24 x 0.024 um, one every 0.336 um, grouped by interface from south to north:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - pins
+     - y (um)
+   * - ``dec_free``
+     - 16
+     - 1.692 to 6.732
+   * - ``dec_op``
+     - 96
+     - 7.068 to 38.988
+   * - ``dec_ready``, ``dec_valid``
+     - 2
+     - 39.324, 39.660
+   * - ``sbr_reg``, ``sbr_valid``, ``sbr_warp``
+     - 20
+     - 39.996 to 46.380
+   * - ``dsp_stall``
+     - 1
+     - 46.716
+   * - ``iss_op``, ``iss_valid``, ``iss_warp``
+     - 202
+     - 47.052 to 114.588
+   * - ``rst_n``
+     - 1
+     - 114.924
+   * - ``ring_clk``, ``ring_in``, ``ring_in_valid``, ``ring_out``, ``ring_out_valid``, ``ring_rst_n``
+     - 20
+     - 115.260 to 121.644
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 59
+     - 121.980 to 141.468
+
+Each slice has 1,052 data pins (768 of ``opd_data`` and 284 of ``wb_*``) on the die edge that it faces, directly
+outside its own pins, so a lane's pins lie within the x span of its slice. The spans are 56.160 to 214.704 um for
+slices 0 and 4, and each further column is 169.344 um to the east. These pins are 0.024 x 0.24 um on M5.
+
+``clk`` enters on the north edge at x = 389.052 um, on M5, above the channel between slices 1 and 2 (x = 384.048 to
+394.848 um). The flow puts it at the mean of the eight slice clock pins, which face the spine, on the nearest M5
+track. From there the clock reaches the spine in about 75 um, and a buffered trunk along the spine reaches every
+slice clock pin through three buffers (the Cavern-RF plan, section Clock trees). The pin used to stand on the west
+edge with the other control pins, where the whole spine lay in front of the far slices. The insertion delay was then
+708 ps at SS, and the hold buffers that its window called for left setup 7.5 ps short on ``wb_warp`` (runs 11 and
+14). The core's clock route must therefore come to the north edge over that channel.
+
+Run 14 was built before the outline was frozen, on a spine head one site narrower. Its die was 722.736 um wide with
+the clock pin at x = 388.620 um, so every slice and the pin sat 0.432 um further west. No run has timed the frozen
+outline yet.
+
+The core's load/store return bus may use M6 over each slice row. The abstract leaves M6 open in one band across
+each row, 21.578 um high (y = 88.091 to 109.669 um in the north row and 39.371 to 60.949 um in the south row), from
+x = 56.160 um to the slices' east edge at 722.736 um, the channels between slices included. Every other part of
+M1 to M9 is closed over the whole block.
+
+Clocks and port budgets
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - function mode
+     - shift mode
+     - reaches
+   * - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - spine head, spine, every slice
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - ring master and ring nodes, in the spine only
+
+The two clocks are asynchronous. The block's constraints time ``ring_clk``, and ``clk`` in shift mode, at 9.999 ns,
+nine core periods, so that the timer finds a common period (plan, section Clocks and modes).
+
+Both levels count their port budgets from the mean clock arrival at their own registers, which we call the reference
+edge here. In run 14 the top's ``clk`` registers saw the clock 413.7 ps after the pin at SS and 255.6 ps after it at
+FF (late arrivals), and the slices' registers are balanced to the same point. The core's tree must therefore bring
+``clk`` to the block's pin about 414 ps ahead of the core's own registers at SS and 256 ps ahead at FF. Any
+difference is skew between the core's registers and the block's and comes out of the budgets below. The block's
+Liberty views contain its own tree, so chip timing with them sees the insertion directly. The 5% derates open a
+window of a tenth of the insertion at every port (41 ps at SS and 26 ps at FF, run 14), which the block's hold repair
+covers.
+
+.. list-table:: Budgets at the block's pins in function mode, from the reference edge
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - clock
+     - max (ps)
+     - min (ps)
+     - what the core must deliver
+   * - ``dec_valid``, ``dec_op``
+     - in
+     - ``clk``
+     - 500
+     - 0
+     - launched at the reference edge and at the pin within 500 ps
+   * - ``sbr_*``, ``dsp_stall``, ``wb_*``
+     - in
+     - ``clk``
+     - 555
+     - 0
+     - launched at the reference edge and at the pin within 555 ps
+   * - ``dec_ready``, ``dec_free``
+     - out
+     - ``clk``
+     - 610
+     - 0
+     - settled by the block 501 ps after the edge, which leaves the core 610 ps to its registers, setup included
+   * - ``iss_*``, ``opd_data``
+     - out
+     - ``clk``
+     - 610
+     - 0
+     - as ``dec_ready``
+   * - ``scan_in[27:0]``, ``scan_out[27:0]``
+     - in, out
+     - ``clk``
+     - 500, 610
+     - 0
+     - as the decoder ports
+   * - ``scan_in[28]``, ``scan_out[28]``
+     - in, out
+     - ``ring_clk``
+     - 500, 610
+     - 0
+     - as the decoder ports, on ``ring_clk``
+   * - ``scan_en``
+     - in
+     - ``clk``
+     - 0
+     - 0
+     - held constant in each mode, so only the flow times it
+   * - ``ring_in``, ``ring_in_valid``
+     - in
+     - ``ring_clk``
+     - 4,000
+     - 0
+     - at the pin within 4 ns
+   * - ``ring_out``, ``ring_out_valid``
+     - out
+     - ``ring_clk``
+     - 4,000
+     - 0
+     - captured within 4 ns of the pin
+   * - ``rst_n``
+     - in
+     - none
+     - 1,111
+     - --
+     - asserted asynchronously, with the block's paths to its reset synchronizer and ``dec_ready`` bounded
+   * - ``ring_rst_n``
+     - in
+     - none
+     - 4,000
+     - --
+     - asserted asynchronously, with the block's path to the ring's reset synchronizer bounded
+
+In shift mode every ``clk`` and scan port has 4,000 ps each way and a minimum of 0. A minimum of 0 means that an
+input may change at the reference edge but not before it, and that an output changes no earlier than that edge. In
+run 14 the worst input hold was +10.3 ps (``dec_op[49]`` at FF) and the worst output hold +46.0 ps (``iss_op[134]``
+at FF). The views assume a BUFx4 (``BUFx4_ASAP7_75t_R``) driving every input and 5 fF on every output, so the core
+should drive each input with a buffer of at least that strength placed near the pin and keep each output's load
+near 5 fF.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, at 0.63 V at the slow corner. The core's upper grid feeds the block's M9
-straps through bumps 50 um apart for each rail, each landing on a pad about 16 um wide over the straps of its
-rail (the plan, section Power). The block draws about 0.56 W at the typical corner (run 9). The 3% static drop is shared as 2% in the top level and 1% inside each
-slice, with each of the 64 macros counted at 3 mW.
+The block has one supply pair, VDD and VSS. Its power pins are the top's M9 straps, which run the full height of the
+block (y = 0.531 to 148.509 um). The grid under them is as dense as the kit's rules allow (plan, section Power), and
+the M7 straps reach down to the slices' own M6 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch of each rail (um)
+     - straps
+   * - M9 (pins)
+     - vertical
+     - 2
+     - 6
+     - 119 VDD, the first centred at x = 11.932 um, and 118 VSS, each 3 um east of a VDD strap
+   * - M8
+     - horizontal
+     - 2
+     - 6
+     - 24 VDD, 25 VSS
+   * - M7
+     - vertical
+     - 0.544
+     - 2.16
+     - 334 of each rail
+
+The core feeds the M9 straps from bumps of its upper grid. Each rail has a bump every 50 um in both directions, the
+ground bumps stand 25 um east of the supply bumps, and each bump lands on a pad about 16 um wide over two or three
+straps of its rail. The top's drop analysis assumes the bumps below, which ``signoff/power_sources.tcl`` derives from
+the grid's DEF. It takes each bump as points on every strap of its rail within 8 um of the bump, at the bump's height
+and 5.33 um above and below it. A chip bump map that differs needs the top's drop analysis run again with its own
+feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps
+     - columns, x (um)
+     - rows, y (um)
+   * - VDD
+     - 45
+     - 15, at 11.932 + 50k
+     - 3, at 24.520, 74.520 and 124.520
+   * - VSS
+     - 42
+     - 14, at 36.932 + 50k
+     - the same 3
+
+The drops of the two levels add at a macro, so the 3% static limit for each rail is shared out. The top takes 2% from
+the bumps to the slices' M6 straps and each slice 1% from there to its cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - VDD
+     - VSS
+     - run
+     - state
+   * - top
+     - 2%
+     - 3.59% (25.1 mV at ``u_slice4``)
+     - 3.67% (25.7 mV at ``u_slice1``)
+     - 9
+     - open, in the sign-off pending list
+   * - slice
+     - 1%
+     - 0.70%
+     - 0.64%
+     - 15
+     - passes
+   * - both added
+     - 3%
+     - 4.29%
+     - 4.31%
+     - 9 and 15
+     - open
+
+Most of the top's drop is the spreading of each bump's current through M8 and M9, which the rules cap at 2 um wide.
+The top's drop has not been analysed again since run 9, and runs 11 and 14 kept its grid. The block drew 558.6 mW at
+the typical corner in run 9, 549 mW of it in the eight slices. These power and drop figures are estimates, because
+the macro model has no power data and each macro is counted at a fixed 3 mW.
+
+Resets
+------
+
+``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low, asserted asynchronously and released
+through a two-flop synchronizer on their own clock, so the chip needs no timing between a reset's release and the
+clocks. The synchronizers are the only flops with an asynchronous clear. Both clocks must therefore run while a reset
+is asserted, because the rest of the logic clears at clock edges.
+
+Both resets are asserted at power-up. The ring reset must end at least 16 ``ring_clk`` cycles before the core reset
+ends, so that the scheduler's copy of ``WARP_EN`` holds its reset value when the first operation can be selected.
+
+After power-up either reset may be asserted alone at any time. A core reset alone empties the input queue, warp
+buffers, scoreboard, age matrix, latch tags and issue register, and clears the collision bits and issue counters.
+The register file, ``CTRL`` and ``WARP_EN`` are kept, and the ring still answers with ``STATUS.CORE_RESET`` at 1.
+``dec_ready`` is 0 from the moment ``rst_n`` falls, and the first transfer is taken two cycles after the first
+``clk`` edge following its rise. A ring reset alone restores ``CTRL`` and ``WARP_EN``, clears the collision bits and
+the counter snapshots, and drops every byte and frame in the ring while the core keeps issuing. The cycle-by-cycle
+tables are in the Cavern-RF interface, section Resets.
+
+The execution and load/store pipes are not cleared by ``rst_n``, and nothing in a writeback or release tells the
+block which side of a reset its operation was issued on. ``rst_n`` must stay low until those pipes have drained or
+discarded every writeback and release of the operations issued before the reset, and none of them may arrive in or
+after the cycle of the first ``clk`` edge after ``rst_n`` rises. A pulse too short to span a ``clk`` edge leaves no
+time to drain, so the pipes must then discard that work at once. A late release would clear the pending bit of a new
+writer of the same register, and a late writeback could overwrite the new result.
+
+Ring
+----
+
+The ring carries configuration and status on ``ring_clk``. A frame of three bytes enters on ``ring_in`` with
+``ring_in_valid``, passes the ring master and then a daisy chain of nine nodes in the spine, the scheduler's node 0
+and one node for each slice (nodes 1 to 8), and returns to the master. The master sends a reply of three consecutive
+bytes on ``ring_out`` with ``ring_out_valid`` within 16 ``ring_clk`` cycles of the frame's last byte. The slices
+themselves run on ``clk`` alone, and their nodes pass status to and from them through two-flop synchronizers. Frames
+and registers are given in the interface, section Ring.
+
+The ring ports have 4 ns each way against ``ring_clk`` and a minimum of 0. A reply repeats the frame's header, and
+for a write its data too. ``ring_out`` must therefore not drive another block's ``ring_in``, because that block would
+take the reply for the same write and perform it again. Each block needs a link of its own to the host.
 
 Test
 ----
 
-``scan_en`` high selects shift at up to 100 MHz on both clocks. There are 29 chains: chain ``3s + c`` runs through
-slice s and passes one register at each end in the spine head, chains 24 to 27 hold the top's ``clk`` registers and
-chain 28 its ``ring_clk`` registers. Every chain holds at most 1,500 flops, and the ASAP7 scan flops invert, so a
-chain's parity follows its length. Clock gates open while ``scan_en`` is high.
+``scan_en`` at 1 puts the scan flops of both clocks into shift and opens every clock gate. Shift runs at up to
+100 MHz on both clocks. Neither sign-off mode covers capture at speed, so only slow capture is timed. The chains
+come from the plan, section Scan, with lengths from run 3.
 
-Views
------
+.. list-table::
+   :header-rows: 1
 
-Each level's hand-off views are its GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF
-and SDC. The slice's views are also what the top level is built and timed with.
+   * - chains
+     - clock
+     - flops in a chain
+   * - 0 to 23, chain 3s + c (c = 0, 1, 2) through slice s
+     - ``clk``
+     - 929 to 930
+   * - 24 to 27, the top's own registers
+     - ``clk``
+     - 1,025 to 1,026
+   * - 28
+     - ``ring_clk``
+     - 404
+
+Each slice chain also passes one plain register in the spine head at each end, which adds two shift cycles. The
+ASAP7 scan flop drives the chain from an inverted output, so whether a chain inverts depends on its length and the
+inverters in it. The test program should take each chain's length and polarity from the stitched netlist, as the
+project's scan shift simulation does. B0 adds no flop. In RTL simulation ``scan_out`` is 0.
+
+Stepping B0
+-----------
+
+B0 is A0 with two changes made in metal only (the plan, section Respin B0, and Cavern-RF spare cells and stepping
+B0). The figures are from run 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - A0
+     - B0
+   * - ``CTRL.FORCE_SINGLE``
+     - stored and read back, no effect
+     - masks the second pick, within four ``clk`` cycles of the reply to its write
+   * - reuse latches of a stalled bundle
+     - reloaded with the same data in every stalled cycle
+     - not reloaded
+   * - slice layout
+     - --
+     - 12 spare NOR2, one at each reuse-latch clock gate, and 31 nets routed again
+   * - top layout
+     - --
+     - a spare NOR2 and INVx2 beside the second grant's hold, and 5 nets routed again
+
+Everything else stays as in A0. B0 adds, removes, moves and resizes no cell, every layer below M1 matches A0 by XOR,
+and the outline, pins, pin order and clock tree are A0's. The B0 slice's abstract and Liberty views have the A0
+views' 1,146 pins and 2,290 arcs. With ``FORCE_SINGLE`` clear both steppings give the same values at every port,
+since the latch change shows only inside the slices. Nothing in the ring tells the steppings apart. Software that
+needs to know can set ``FORCE_SINGLE`` and see whether ``DUAL_COUNT`` still grows while pairs that fit are issued.
+
+Timing moved little. The slice's setup at SS went from +46.4 to +46.2 ps, the top's stayed at +7.5 ps, and the
+paths through the new gates keep more than 300 ps of setup. The top's reach to a complete spare group grew to
+25.3 um, 0.3 um over the 25 um target (Cavern-RF design review, row B1). Run 12 used A0 databases that predate the
+clock trunk, so B0 must be made again on the current A0, and neither B0 level has been signed off.
+
+The chip takes one stepping at a time. Both steppings use the same cell names (``cavern``, ``rf_slice`` and the
+macro) in every view, so a chip library must hold either the A0 set or the B0 set, and a top's GDS must contain the
+slice of its own stepping, as the hand-off makes it. Because the pins and the outline are equal, the chip's floorplan
+and routing stay as they are when the stepping changes, and only the views are exchanged.
+
+ECO scripts
+-----------
+
+B0 is a stage of its own, ``flow/b0_eco.tcl``, run on each level's routed A0 database. The B0 RTL is kept as a patch
+on the frozen RTL (``eco/b0.patch``), and ``eco/b0.mk`` holds the targets. The stage works in four steps:
+
+1. It finds its cells by name and connection (at the slice the reuse-latch clock gates and the stage-B stall flop,
+   at the top ``hold1_q`` and the synchronized ``force_single``). No cell or net number is written into it.
+2. For every new gate it picks the nearest free spare NOR2 or INVx2, leaving each group one free gate of each kind
+   where it can. It stops and adds no cell when a gate has no spare within 25 um or a change would need more than 30
+   gates.
+3. It rewires the spares and routes only the touched nets again, while every other routed net is held fixed.
+4. It compares every cell and net with A0, fails on any cell that differs, any untouched net that moved or any
+   router violation, and reports timing through the new gates.
+
+The A0 flow has an ECO stage of its own, which adds hold buffers to the routed top. It belongs to A0 and is not part
+of the respin.
+
+To replay B0 on a new A0, build A0 with ``make top`` and then run ``make b0``, which makes the slice's B0 first,
+since the top's B0 is timed and merged with it. Then check both levels with ``make LEVEL=rf_slice equiv_b0`` and
+``make LEVEL=cavern equiv_b0`` (each B0 netlist against the B0 RTL), ``make xor_base`` (layers below M1),
+``make view_pins`` (the slice views against A0's), ``make b0_sim_netlist`` on the two routed B0 netlists (see
+Stepping B0, section Netlists), ``make spare_map`` and the sign-off runs of both B0 levels, which compare each level
+with its A0 database. ``make signoff`` runs this whole sequence for both steppings. The patch is applied without
+fuzz, so an RTL change under its lines makes it fail instead of landing in the wrong place.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - A0, ``make handoff``
+     - B0, ``make handoff_b0``
+   * - folder, for each level
+     - ``build/handoff/LEVEL``
+     - ``build/handoff/LEVEL_b0``
+   * - routed database and DEF
+     - not written
+     - ``LEVEL.odb``, ``LEVEL.def``
+   * - GDS, the top's with its slices merged in
+     - ``LEVEL.gds``
+     - ``LEVEL.gds``
+   * - abstract
+     - ``LEVEL.lef``
+     - ``LEVEL.lef``
+   * - Liberty at SS, TT and FF (estimates)
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - the same
+   * - netlist
+     - ``LEVEL.v``
+     - ``LEVEL.v``
+   * - parasitics
+     - ``LEVEL.spef``
+     - ``LEVEL.spef``
+   * - constraints
+     - ``LEVEL.sdc``, both modes, as in the repository
+     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, written out flat
+
+The Liberty views are estimates at every corner. The register-file macro has only a typical model, which serves at
+SS and FF as well (the slice widens its derate on the macro to 10% each way), and the top's views time the slices
+through the slice's own Liberty and abstract. The flat timing of both netlists, which checks that abstraction, gave
++40.5 ps of setup at SS and +10.3 ps of hold at FF in run 14. The parasitics are the flow's own extraction of the
+final database, while the Liberty views are timed on the extraction that sign-off uses. In run 14 the two differed
+by up to 7.5 ps on the slice's output paths. The macro has no layout in the kit, so every GDS holds
+``fakeregfile_128x64`` as an empty cell of that name, and the chip's GDS must supply it.
+
+The A0 constraints are the repository's own. They take their mode from ``SIGNOFF_MODE`` and find the reference
+register with the sign-off command's SDC procedures, so they run only where that command is installed. The B0
+hand-off writes each mode's constraints flat, with the reference register taken from the routed tree. The flow
+writes each level's mean clock arrival beside its views, one file for each corner, but neither hand-off copies it,
+and the figures in section Clocks and port budgets stand in for it.
