@@ -352,12 +352,19 @@ handoff:
 	$(MAKE) top
 	$(MAKE) LEVEL=cavern top_views
 	@for level in rf_slice cavern; do \
-	  dir=$(HANDOFF)/$$level; views=build/$$level/views; mkdir -p $$dir; \
-	  cp build/$$level/final/final.gds $$dir/$$level.gds; \
-	  cp build/$$level/final/final.v $$dir/$$level.v; \
-	  cp build/$$level/final/final.spef $$dir/$$level.spef; \
-	  cp constraints/$$level.sdc $$dir/$$level.sdc; \
+	  dir=$(HANDOFF)/$$level; build=build/$$level; views=$$build/views; mkdir -p $$dir; \
+	  cp $$build/final/final.odb $$dir/$$level.odb; \
+	  cp $$build/final/final.def $$dir/$$level.def; \
+	  cp $$build/final/final.gds $$dir/$$level.gds; \
+	  cp $$build/final/final.v $$dir/$$level.v; \
+	  cp $$views/$$level.spef $$dir/$$level.spef; \
 	  cp $$views/$$level.lef $$views/$${level}_ss.lib $$views/$${level}_tt.lib $$views/$${level}_ff.lib $$dir/; \
+	  cp $$views/$${level}_ss.latency $$views/$${level}_tt.latency $$views/$${level}_ff.latency $$dir/; \
+	  for mode in func shift; do \
+	    LEVEL=$$level THREADS=$(THREADS) MODE=$$mode SDC=constraints/$$level.sdc \
+	    IN_DB=$$build/final/final.odb OUT=$$dir/$${level}_$$mode.sdc $(PNR_RUN) scripts/mode_sdc.tcl \
+	      > $$build/mode_sdc_$$mode.log 2>&1 || { tail -20 $$build/mode_sdc_$$mode.log; exit 1; }; \
+	  done; \
 	done
 	@ls -l $(HANDOFF)/*
 

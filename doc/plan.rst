@@ -436,7 +436,7 @@ Each lane-pair half of the slice places its four macros upright along the inward
 toward a 9 um channel that holds the address, write and hold-buffer logic. One pair with its channel is 25.7 um
 wide, so a half needs about 52 um of its 78.6 um. The macros fill 33.6 um of the 64.8 um height, and the crossbar,
 latches and operand registers fill the outward half under the pins they serve. The core's load/store return bus
-takes a band of one third of the slice height (21.2 um) of M6 over the macro row. It is M6 blockage in the slice and
+takes a band of one third of the slice height (21.578 um on the M6 track grid) of M6 over the macro row. It is M6 blockage in the slice and
 open M6 in the slice's LEF.
 
 Pins

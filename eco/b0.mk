@@ -190,8 +190,9 @@ handoff_b0:
 	  cp $$build/final/final.def $$dir/$$level.def; \
 	  cp $$build/final/final.gds $$dir/$$level.gds; \
 	  cp $$build/final/final.v $$dir/$$level.v; \
-	  cp $$build/final/final.spef $$dir/$$level.spef; \
+	  cp $$views/$$level.spef $$dir/$$level.spef; \
 	  cp $$views/$$level.lef $$views/$${level}_ss.lib $$views/$${level}_tt.lib $$views/$${level}_ff.lib $$dir/; \
+	  cp $$views/$${level}_ss.latency $$views/$${level}_tt.latency $$views/$${level}_ff.latency $$dir/; \
 	  for mode in func shift; do \
 	    LEVEL=$$level THREADS=$(B0_THREADS) MODE=$$mode SDC=constraints/$$level.sdc SLICE_VIEWS=$(B0_VIEWS) \
 	    IN_DB=$$build/final/final.odb OUT=$$dir/$${level}_$$mode.sdc $(PNR_RUN) scripts/mode_sdc.tcl \
