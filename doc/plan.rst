@@ -548,27 +548,28 @@ branches from their column's node. The tree builder fills in each branch, the ga
 script then measures each branch's registers against the slices' registers (pin arrival plus the slice's own mean)
 and adds BUFx2 delay cells, about 25 ps each at SS, before the branch or before every tap, until they meet.
 
-.. list-table:: Insertion delay and window, mean register arrival from the clock pin (late)
+.. list-table:: Insertion delay and window (run 16, ``make clock_skew``, mean register arrival with the late derate)
    :header-rows: 1
 
    * - corner
-     - slice pin
-     - inside the slice
-     - slice registers
-     - top registers
-     - window (10%)
+     - top registers, from the ``clk`` pin
+     - slice registers, from the slice's own pin
+     - skew at the top
+     - window (a tenth of the insertion)
    * - SS
-     - 238 ps
-     - 168 ps
-     - 406 ps
-     - 414 ps
+     - 427 ps
+     - 201 ps
+     - 33 ps
      - 41 ps
    * - FF
-     - 147 ps
-     - 97 ps
-     - 244 ps
-     - 256 ps
+     - 269 ps
+     - 114 ps
+     - 48 ps
      - 26 ps
+
+The script's own balance (run 16, ``block_clocks.rpt`` of the tree stage) puts the slice pins at 212 to 231 ps at SS,
+so that with the slice's 168 ps the slices' registers come within 5 ps of the top's. The gated trees are balanced at
+SS and come later at FF, which is why the top's skew grows there.
 
 The default tree from a west-edge pin had 708 ps at SS and 429 ps at FF, a window of about 71 ps and 43 ps, which
 took 16,600 hold buffers in the top. With the trunk the top takes about 11,300, most of them in the ECO, which keeps
