@@ -314,6 +314,10 @@ check pins {
     if {$level eq "rf_slice"} {
       set allowed [expr {$outward ? "north" : "south"}]
       set layer [expr {$outward ? "M5" : ""}]
+    } elseif {$name eq "clk"} {
+      # The top's clock enters over the middle channel
+      set allowed north
+      set layer M5
     } else {
       set allowed [expr {$outward ? "north south" : "west"}]
       set layer ""
