@@ -219,3 +219,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 2,527
      - :doc:`r15_slice_signoff`
+   * - 16
+     - ``2cf169a``
+     - cavern
+     - sign-off, whole run
+     - +43.1
+     - 0
+     - +13.3
+     - 157
+     - 0
+     - 5,995
+     - :doc:`r16_top_signoff`

@@ -1,4 +1,19 @@
 name,figure,value
+cavern,bench_cycles,4487
+cavern,bench_dual_issue_pct,100
+cavern,cell_area_um2,5995.08
+cavern,core_area_um2,106872
+cavern,die_area_um2,107781
+cavern,excepted_endpoints,300
+cavern,exceptions,10
+cavern,hold_slack_ns,0.013339
+cavern,max_delays_ns,5.111
+cavern,period_ns,1.111
+cavern,power_mw,558.493
+cavern,setup_slack_ns,0.043101
+cavern,synth_cells,20384
+cavern,timed_endpoints,36886
+cavern,wire_length_um,318301
 rf_slice,bench_cycles,4487
 rf_slice,bench_dual_issue_pct,100
 rf_slice,cell_area_um2,2527.41
