@@ -36,4 +36,33 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Supply pins in pieces
+# The top's drop analysis draws a block's current at the centre of each of its pin shapes. With one
+# shape a strap, the whole slice would be fed from the middle column of its straps, where in fact
+# its M5 straps load them along their full length. Each strap is therefore written as pieces one
+# core strap pitch long. The metal is the same.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    set status [$bpin getPlacementStatus]
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set pieces [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      set count [expr {max(1, round(($x1 - $x0) / ($core_strap_pitch * $dbu)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        odb::dbBox_create $pieces $layer [expr {$x0 + ($x1 - $x0) * $index / $count}] $y0 \
+          [expr {$x0 + ($x1 - $x0) * ($index + 1) / $count}] $y1
+      }
+    }
+    $pieces setPlacementStatus $status
+  }
+}
+
 close_stage
