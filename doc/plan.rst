@@ -605,6 +605,17 @@ every strap of its rail under the pad (three straps, each at three heights acros
 on one 2 um strap, a bump would put most of the drop into the spreading of its current around that point, which a
 pad does not have. ``signoff/power_sources.tcl`` writes the points from the grid's DEF.
 
+The top's sign-off sees a slice as its abstract and draws the slice's current at the centre of each of its pin
+shapes. Each slice takes about 98 mA from each rail. With one pin shape a strap, all of it entered the top's grid in
+the middle column of the slice, about 12 mA at one point of each 0.288 um strap, and the top read 3.6% on VDD and
+3.7% on VSS. Half of that was the spreading from the column through M8 and M9 to bumps some 20 um away, and a third
+the M6 of the strap between that point and the nearest M7 vias. In the slice, however, the M5 straps load the M6
+straps along their whole length. The slice's grid therefore writes each M6 strap as pieces one M5 strap pitch
+(5.4 um) long, 29 to a strap, with the metal unchanged. The top's analysis then spreads each slice's current over
+its width, and its worst drop falls to its own cells. Where a top M7 strap crosses the joint of two pieces, the
+top's grid places one narrower V6 array there (848 of 9,296), so the top has 3% fewer V6 cuts onto the slices. Wider
+pin straps alone, 0.544 um, would have left the top at 2.8%.
+
 .. list-table::
    :header-rows: 1
 
@@ -616,12 +627,20 @@ pad does not have. ``signoff/power_sources.tcl`` writes the points from the grid
      - about 0.3 W
    * - block total at sign-off, typical corner, workload run (run 9)
      - 559 mW, of which 549 mW in the eight slices
+   * - one slice (run 15): macros, combinational, sequential, clock tree
+     - 68.6 mW: 64.1, 1.9, 1.7, 1.0 mW
    * - static IR drop limit per rail
      - 3%
    * - top share
      - 2%
    * - slice share
      - 1%
+   * - top drop, one pin shape a strap (run 16), VDD and VSS
+     - 3.59%, 3.67%
+   * - top drop, pins in pieces (run 13, trial build), VDD and VSS
+     - 0.32%, 0.39%
+   * - slice drop (runs 13 and 15), VDD and VSS
+     - 0.70%, 0.64%
 
 The drops of the two levels add at a macro, so the 3% is shared out and each level is signed off against its own
 share. The macro figure is a fixed count for a model without power data, so the totals, the measured one too,
