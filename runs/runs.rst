@@ -197,6 +197,17 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 6,133
      - :doc:`r12_b0_eco`
+   * - 13
+     - ``f8d378e``
+     - both
+     - trial, sign-off ``ir`` only
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r13_ir_split`
    * - 14
      - ``465e187``
      - cavern
