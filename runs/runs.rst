@@ -241,3 +241,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 5,995
      - :doc:`r16_top_signoff`
+   * - 17
+     - ``ef0dafd``
+     - rf_slice
+     - sign-off, whole run
+     - +71.0
+     - 0
+     - +8.0
+     - 5
+     - 0
+     - 2,527
+     - :doc:`r17_slice_pins_in_pieces`
