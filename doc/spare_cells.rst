@@ -23,18 +23,24 @@ Changes
      - new logic
    * - stalled bundles no longer reload the reuse latches
      - ``rf_slice``
-     - 12 NOR2, one per reuse-latch clock gate
-     - ``ENA = NOR2(NOT lat_ld, stall_b)``
+     - 12 NOR2 and 12 NAND2, a pair per reuse-latch clock gate
+     - ``ENA = NOR2(NAND2(lat_ld, lat_ld), stall_b)``
    * - ``CTRL.FORCE_SINGLE`` masks the second pick
      - ``cavern``
      - one NOR2 and one inverter
      - ``hold1 = NOT NOR2(hold1_q, force_single)``
 
-In A0 each clock gate's enable is driven by an inverter whose input carries ``NOT lat_ld``. For two gates that input
-is the QN net of the latch-load flop. For the other ten it is the end of an inverter pair that repair put on the
-wire of some 60 um from the latch-load flops near the west edge to the gates. The NOR2 takes the place of the last inverter and
-joins the stage-B stall bit, which is the output of the inverter on the ``stall_b`` flop's QN. The old inverter stays
-where it is with its output open, so the pair keeps its delay.
+In A0 each clock gate's enable is driven by an inverter, so it carries ``lat_ld`` right up to the gate. For two gates
+that inverter sits on the QN net of the latch-load flop near the west edge. For the other ten it is the end of an
+inverter pair that repair put on the wire of some 60 um from the latch-load flops to the gates. In B0 the enable keeps
+its driver and its A0 route and ends at a spare NAND2 whose two inputs are tied to it, which gives ``NOT lat_ld`` beside
+the gate. A spare NOR2 of the same group joins that with the stage-B stall bit (the output of the inverter on the
+``stall_b`` flop's QN) and drives the clock gate's enable pin over a new net.
+
+The NAND2 is there because ``NOT lat_ld`` exists in A0 only far from the gates, on the input of each enable's driver.
+A first version of the change took it from there, and the branch of 60 to 110 um that it added to nets that repair had
+sized for one hop left five of them at 0.40 ns of slew at SS, against a limit of 0.32 ns. With the NAND2 those nets
+keep their A0 wires.
 
 At the top, the kept net ``hold1_q`` (the output of the inverter on the hold flop's QN) and the synchronized
 ``force_single`` meet in the NOR2, and the spare inverter drives every former load of ``hold1_q``. Both changes are
@@ -44,23 +50,27 @@ into the script.
 Choice of spares
 ----------------
 
-A free spare is a NOR2 or an INVx2 of a group whose output is open. The INVx1 of each group belongs to a mux and is not
-counted. For every gate of a change we take the free spare with the smallest summed distance to the pins that it joins,
-nearest pairs first. Two rules bound the choice:
+A free spare is a NAND2, a NOR2 or an INVx2 of a group whose output is open. The INVx1 of each group belongs to a mux
+and is not counted. The gates of one kind in a change are assigned together, as a least-cost assignment, under two
+rules:
 
 * The spare must lie within 25 um of the pin it drives. A change with a gate that has no such spare stops the stage and
   reports how many gates are missing. No cell is ever added in its place.
-* A first pass leaves every group one free gate of each kind. Only gates that find nothing in that pass may take the
-  last NOR2 or inverter of a group.
+* As many groups as possible keep one free gate of each kind. Taking the last NAND2, NOR2 or inverter of a group costs
+  far more than any distance, so it happens only where no other assignment serves every gate.
 
-A change may use at most 30 spare gates. The slice uses 12 and the top 2.
+Within those rules the choice takes the least summed distance from each spare to the pins that it joins. A slice NOR2
+counts its distance to the clock gate's enable pin and to the enable's driver, so that the ``lat_ld`` wire makes the
+smallest detour, and its NAND2 counts only the distance to the NOR2, which puts both in one group.
+
+A change may use at most 30 spare gates. The slice uses 24 and the top 2.
 
 Routing
 -------
 
-The nets whose pins changed lose their wires and are routed again: the enable, the ``NOT lat_ld`` input and the stall
-net of each slice gate, the ``hold1_q``, ``force_single`` and two new nets at the top, and the tie net of every group
-that gave a spare. The detailed router otherwise moves neighbouring wires aside to make room, which the first trial did
+The nets whose pins changed lose their wires and are routed again: the A0 enable, the two new nets and the stall net
+of each slice gate, the ``hold1_q``, ``force_single`` and two new nets at the top, and the tie net of every group that
+gave a spare. The detailed router otherwise moves neighbouring wires aside to make room, which the first trial did
 to 11 nets of the slice. Every other routed net is therefore held as ``FIXED`` while the touched nets route, and gets
 its own wire type back afterwards. The stage then compares every cell's master, place and orientation and every net's
 wires with A0, and fails on any cell that differs. It reports the nets whose wires changed, which must be exactly the
@@ -103,6 +113,7 @@ drives.
 
 .. include:: spare_map_cavern.rst
 
-The top's reach to complete groups rises from 19.9 um in A0 to 25.3 um in B0, 0.3 um over the 25 um target, in the
-spine head at (39.9, 62.0). Every top group has one NOR2, so the group that gives it is no longer complete. The three
-groups within reach of the hold gate would leave holes of 25.3, 25.4 and 28.2 um, and the nearest one was taken.
+The top's reach to complete groups rises from 19.6 um in A0 to 24.98 um in B0, just inside the 25 um target, at
+(39.9, 87.0) beside the group that gives the hold gate its spares. Every top group has one NOR2, so that group is no
+longer complete. Of the three groups within reach of the hold gate, the nearest also leaves the smallest hole: the
+other two would leave 25.2 and 28.4 um.

@@ -17,7 +17,7 @@ if {[info exists ::env(B0_MAX_REACH)]} {
 
 # Cells of a change, by level
 # rf_slice: every reuse-latch clock gate takes lat_ld AND NOT stall from a NOR2 of the inverted load
-# and the stage-B stall bit.
+# and the stage-B stall bit, with a NAND2 wired as an inverter for the inverted load.
 # cavern: the second grant's hold becomes hold1_q OR force_single, a NOR2 and an inverter.
 switch $::env(LEVEL) {
   rf_slice {
@@ -49,16 +49,6 @@ proc output_of {inst} {
     }
   }
   return NULL
-}
-
-proc inputs_of {inst} {
-  set inputs {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} {
-      lappend inputs $iterm
-    }
-  }
-  return $inputs
 }
 
 proc driver_of {net} {
@@ -143,11 +133,10 @@ close $out
 # Free spare gates
 # A spare is free while its output is open. Muxes use their INVx1 on the select, so only
 # the INVx2 count as spare inverters.
-set spare_masters [dict create nor2 NOR2x1_ASAP7_75t_R inv INVx2_ASAP7_75t_R]
-set free [dict create nor2 {} inv {}]
+set spare_masters [dict create nor2 NOR2x1_ASAP7_75t_R nand2 NAND2x1_ASAP7_75t_R inv INVx2_ASAP7_75t_R]
+set free [dict create nor2 {} nand2 {} inv {}]
 set spare_kind [dict create]
 set spare_group [dict create]
-set group_free [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
     continue
@@ -157,7 +146,6 @@ foreach inst [$block getInsts] {
       dict lappend free $kind $inst
       dict set spare_kind $inst $kind
       dict set spare_group $inst $group
-      dict incr group_free [list $group $kind]
     }
   }
 }
@@ -170,51 +158,118 @@ proc reach {a b} {
   expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
 }
 
+# Least-cost assignment of rows to columns (Hungarian method, rows no more than columns). Returns the
+# column of each row.
+proc assign {costs} {
+  set rows [llength $costs]
+  set columns [llength [lindex $costs 0]]
+  set u [lrepeat [expr {$rows + 1}] 0.0]
+  set v [lrepeat [expr {$columns + 1}] 0.0]
+  set owner [lrepeat [expr {$columns + 1}] 0]
+  set way [lrepeat [expr {$columns + 1}] 0]
+  for {set row 1} {$row <= $rows} {incr row} {
+    lset owner 0 $row
+    set column 0
+    set least [lrepeat [expr {$columns + 1}] Inf]
+    set done [lrepeat [expr {$columns + 1}] 0]
+    while 1 {
+      lset done $column 1
+      set current [lindex $owner $column]
+      set delta Inf
+      set next 0
+      for {set j 1} {$j <= $columns} {incr j} {
+        if {[lindex $done $j]} {
+          continue
+        }
+        set reduced [expr {[lindex $costs $current-1 $j-1] - [lindex $u $current] - [lindex $v $j]}]
+        if {$reduced < [lindex $least $j]} {
+          lset least $j $reduced
+          lset way $j $column
+        }
+        if {[lindex $least $j] < $delta} {
+          set delta [lindex $least $j]
+          set next $j
+        }
+      }
+      for {set j 0} {$j <= $columns} {incr j} {
+        if {[lindex $done $j]} {
+          set i [lindex $owner $j]
+          lset u $i [expr {[lindex $u $i] + $delta}]
+          lset v $j [expr {[lindex $v $j] - $delta}]
+        } else {
+          lset least $j [expr {[lindex $least $j] - $delta}]
+        }
+      }
+      set column $next
+      if {[lindex $owner $column] == 0} {
+        break
+      }
+    }
+    while {$column != 0} {
+      set previous [lindex $way $column]
+      lset owner $column [lindex $owner $previous]
+      set column $previous
+    }
+  }
+  set result [lrepeat $rows -1]
+  for {set j 1} {$j <= $columns} {incr j} {
+    if {[lindex $owner $j] > 0} {
+      lset result [expr {[lindex $owner $j] - 1}] [expr {$j - 1}]
+    }
+  }
+  return $result
+}
+
 # Spare choice
 # Each request is {name kind anchor targets}: the anchor is the pin the gate drives, and the targets
-# are the pins it joins. Pairs of request and spare go by the summed distance to the targets,
-# nearest first, and a spare further than the reach from its anchor is never taken.
+# are the pins it joins. A spare further than the reach from its anchor is never taken. The choice
+# first keeps as many groups complete as it can, so that they stay whole for a later change, and
+# then takes the least summed distance from each spare to its targets over all requests together.
+# One free gate of each kind in a group stands for its last one and costs a large penalty.
+set group_penalty 1e4
+set out_of_reach 1e7
 proc choose_spares {requests} {
-  set pairs {}
+  set spares {}
+  foreach kind [lsort -unique [lmap request $requests {lindex $request 1}]] {
+    lappend spares {*}[dict get $::free $kind]
+  }
+  set last [dict create]
+  foreach inst $spares {
+    dict set last [list [dict get $::spare_group $inst] [dict get $::spare_kind $inst]] $inst
+  }
+  set costs {}
   foreach request $requests {
     lassign $request name kind anchor targets
-    foreach inst [dict get $::free $kind] {
+    set row {}
+    foreach inst $spares {
       set place [centre $inst]
-      if {[reach $place $anchor] > $::max_reach} {
+      if {[dict get $::spare_kind $inst] ne $kind || [reach $place $anchor] > $::max_reach} {
+        lappend row $::out_of_reach
         continue
       }
       set cost 0.0
       foreach target $targets {
         set cost [expr {$cost + [distance $place $target]}]
       }
-      lappend pairs [list $cost $name $inst]
+      if {[dict get $last [list [dict get $::spare_group $inst] $kind]] eq $inst} {
+        set cost [expr {$cost + $::group_penalty}]
+      }
+      lappend row $cost
     }
+    # Columns that stand for no spare let the method run with fewer spares than requests.
+    lappend row {*}[lrepeat [llength $requests] $::out_of_reach]
+    lappend costs $row
   }
-  # The first pass leaves every group one free gate of each kind, so that groups stay complete for
-  # a later change where the reach allows it. The second pass takes what is left.
+
   set chosen [dict create]
-  set taken [dict create]
-  foreach keep_one {1 0} {
-    foreach pair [lsort -real -index 0 $pairs] {
-      lassign $pair cost name inst
-      if {[dict exists $chosen $name] || [dict exists $taken $inst]} {
-        continue
-      }
-      set kind [dict get $::spare_kind $inst]
-      set key [list [dict get $::spare_group $inst] $kind]
-      if {$keep_one && [dict get $::group_free $key] <= 1} {
-        continue
-      }
-      dict set chosen $name $inst
-      dict set taken $inst 1
-      dict incr ::group_free $key -1
-    }
-  }
   set missing {}
-  foreach request $requests {
-    if {![dict exists $chosen [lindex $request 0]]} {
-      lappend missing [lindex $request 0]
+  foreach request $requests row $costs column [assign $costs] {
+    set name [lindex $request 0]
+    if {[lindex $row $column] >= $::out_of_reach} {
+      lappend missing $name
+      continue
     }
+    dict set chosen $name [lindex $spares $column]
   }
   if {[llength $missing] > 0} {
     error "b0_eco: [llength $missing] of [llength $requests] gates have no free spare within\
@@ -276,12 +331,13 @@ global_route -start_incremental
 switch $::env(LEVEL) {
   rf_slice {
     set stall [stored_net [find_one $stall_pattern "the stage-B stall flop"]]
-    set stall_pin [centre [driver_of $stall]]
 
-    # Each gate's enable is driven by an inverter whose input carries NOT lat_ld: the QN net, or the
-    # end of an inverter pair that the A0 repair put on the long wire after it. The NOR2 takes the
-    # last inverter's place, which leaves the pair's delay as it was.
-    set requests {}
+    # Each gate's enable is driven by an inverter, so it carries lat_ld up to the gate. The enable
+    # keeps its A0 driver and wire and ends at a spare NAND2 with both inputs on it, which gives
+    # NOT lat_ld beside the gate for the NOR2. Taking NOT lat_ld from the input of the old driver
+    # instead stretches nets that repair sized for one hop of some 50 um from the latch-load flops,
+    # up to 0.40 ns of slew at SS.
+    set nor_requests {}
     set gates [dict create]
     foreach inst [$block getInsts] {
       if {![string match $gate_pattern [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} {
@@ -292,27 +348,44 @@ switch $::env(LEVEL) {
       if {$driver eq "NULL" || ![is_inverter [$driver getInst]]} {
         error "b0_eco: the enable of [$inst getName] is not driven by an inverter"
       }
-      set load_n [[lindex [inputs_of [$driver getInst]] 0] getNet]
+      if {![regexp {g_latch\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+        error "b0_eco: no latch index in [$inst getName]"
+      }
       set anchor [centre [$inst findITerm ENA]]
-      set targets [list $anchor [centre [driver_of $load_n]] $stall_pin]
+      # The NOR2 goes where the lat_ld wire detours least.
+      set targets [list $anchor [centre $driver]]
       set name [$inst getName]
-      dict set gates $name [list $inst $driver $load_n $anchor $targets]
-      lappend requests [list $name nor2 $anchor $targets]
+      dict set gates $name [list $inst $enable $index $anchor $targets]
+      lappend nor_requests [list $name nor2 $anchor $targets]
     }
     if {[dict size $gates] == 0} {
       error "b0_eco: no clock gate matches $gate_pattern"
     }
-    set chosen [choose_spares $requests]
+    set nors [choose_spares $nor_requests]
+
+    set nand_requests {}
+    dict for {name gate} $gates {
+      set nor_pin [centre [[dict get $nors $name] findITerm A]]
+      lappend nand_requests [list $name nand2 $nor_pin [list $nor_pin]]
+    }
+    set nands [choose_spares $nand_requests]
 
     dict for {name gate} $gates {
-      lassign $gate inst driver load_n anchor targets
-      set nor [dict get $chosen $name]
-      set enable [$driver getNet]
-      connect $driver NULL
+      lassign $gate inst enable index anchor targets
+      set nor [dict get $nors $name]
+      set nand [dict get $nands $name]
+      set load_n [odb::dbNet_create $block b0_latch_load_n_$index]
+      set gated [odb::dbNet_create $block b0_latch_enable_$index]
+      connect [$inst findITerm ENA] $gated
+      connect [$nand findITerm A] $enable
+      connect [$nand findITerm B] $enable
+      connect [$nand findITerm Y] $load_n
       connect [$nor findITerm A] $load_n
       connect [$nor findITerm B] $stall
-      connect [$nor findITerm Y] $enable
+      connect [$nor findITerm Y] $gated
       record "stall on latch enable" $name $nor $anchor $targets
+      set nor_pin [centre [$nor findITerm A]]
+      record "stall on latch enable" [$nor getName] $nand $nor_pin [list $nor_pin [lindex $targets 1]]
     }
   }
   cavern {
