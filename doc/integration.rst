@@ -391,7 +391,7 @@ B0). The figures are from run 12.
      - not reloaded
    * - slice layout
      - --
-     - 12 spare NOR2, one at each reuse-latch clock gate, and 31 nets routed again
+     - 12 spare NOR2 and 12 spare NAND2, a pair at each reuse-latch clock gate, and 43 nets routed again
    * - top layout
      - --
      - a spare NOR2 and INVx2 beside the second grant's hold, and 5 nets routed again
@@ -420,8 +420,8 @@ on the frozen RTL (``eco/b0.patch``), and ``eco/b0.mk`` holds the targets. The s
 
 1. It finds its cells by name and connection (at the slice the reuse-latch clock gates and the stage-B stall flop,
    at the top ``hold1_q`` and the synchronized ``force_single``). No cell or net number is written into it.
-2. For every new gate it picks the nearest free spare NOR2 or INVx2, leaving each group one free gate of each kind
-   where it can. It stops and adds no cell when a gate has no spare within 25 um or a change would need more than 30
+2. For every new gate it picks a free spare NOR2, NAND2 or INVx2 by a least-cost assignment over distance, leaving
+   each group one free gate of each kind where it can. It stops and adds no cell when a gate has no spare within 25 um or a change would need more than 30
    gates.
 3. It rewires the spares and routes only the touched nets again, while every other routed net is held fixed.
 4. It compares every cell and net with A0, fails on any cell that differs, any untouched net that moved or any

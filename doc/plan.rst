@@ -722,13 +722,15 @@ added or moved and every layer below M1 matches A0.
      - gates
    * - the reuse latches' clock-gate enables gain the stage-B stall bit, so a stalled bundle no longer reloads them
      - every slice, at its 4 x ``REUSE_PER_BANK`` clock gates
-     - a NOR2 per clock gate, 12
+     - a NOR2 and a NAND2 per clock gate, 24
    * - ``CTRL.FORCE_SINGLE``, already synchronized into ``clk`` in A0, is ORed into the second grant's hold net
      - top, beside the select loop
      - NOR2 and INV, 2
 
-The latch enable comes from the stage-B latch-load flop, and the ASAP7 scan flop has only a QN output, so a NOR2 of
-that QN net and the stage-B stall bit gives ``lat_ld AND NOT stall`` with no inverter. Both changes are scripts on
+Each clock gate's A0 enable wire carries ``lat_ld`` to the gate. A spare NAND2 with both inputs on that wire gives
+``NOT lat_ld`` beside the gate, and a spare NOR2 of that and the stage-B stall bit gives ``lat_ld AND NOT stall``.
+Taking ``NOT lat_ld`` from the latch-load flops near the west edge instead stretched their nets to 130 um, and 15 NOR2
+inputs saw 0.41 ns of slew at SS against 0.32 ns (run 12). Both changes are scripts on
 A0's routed database, proved equivalent to the B0 RTL (a patch in eco/) and signed off again. A0 and B0 give the
 same values at every port except with ``FORCE_SINGLE`` set.
 

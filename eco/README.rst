@@ -20,7 +20,7 @@ RTL change
    * - the reuse latches stop reloading in stalled cycles
      - each latch's clock-gate enable in ``rf_slice_reuse`` is its stage-B load bit AND NOT the
        stage-B stall bit, which ``rf_slice_control`` now brings out as ``stall``
-     - a NOR2 for each of the 12 clock gates of a slice
+     - a NOR2 and a NAND2 (wired as an inverter) for each of the 12 clock gates of a slice
    * - ``CTRL.FORCE_SINGLE`` masks the second pick
      - ``cavern_sched`` takes the synchronized bit and drives the second grant's hold as
        ``hold1_q | force_single``
