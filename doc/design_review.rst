@@ -222,9 +222,10 @@ Bench runs are named by their testbench test. Layout findings are covered by the
      - The top's static drop is 3.6% per rail against its 2% share (run 9), and the two levels together reach
        4.3% against 3%. The drop at the slice pins had not been split by layer and via level.
      - serious
-     - Split by layer and via level from a sign-off run, and the largest term fixed at its cause (plan, section
-       Power).
-     - Sign-off ``ir`` item of the top; the pending list holds the best figure while it misses.
+     - Split by layer and via level (run 13): sign-off drew each slice's current at the centre of its single M6 pin
+       shape a strap, so the current entered the top's grid at the slice's middle column. The slice now writes
+       each strap as 29 pin pieces, with the same metal (plan, section Power). Top 0.32% and 0.39%.
+     - Sign-off ``ir`` item of the top, run 18.
    * - C4
      - The statement estimates 209,000 cells, and the frozen RTL synthesizes to about 118,000.
      - minor
@@ -233,7 +234,7 @@ Bench runs are named by their testbench test. Layout findings are covered by the
      - ``tools/cell_count.sh`` at the commit that the plan names.
    * - B1
      - The B0 change at the top uses the only NOR2 of its spare group. The nearest other groups are farther, and
-       the largest distance from any point to a complete spare group grows from 19.9 um to 25.3 um, over the 25 um
+       the largest distance from any point to a complete spare group grows from 19.6 um to 25.0 um, at the 25 um
        target.
      - minor
      - None in the metal-only respin, which may add no cell. Every top group holds one NOR2, so the next stepping

@@ -8,9 +8,9 @@ numbered from west to east, and every slice holds eight register-file macros. Th
 routes its signals on M1 to M7 and keeps M8 and M9 for power. What the ports and ring registers do is given in the
 Cavern-RF interface. These notes add what the chip needs to place, clock, power, test and time the block.
 
-The slice is signed off (run 15). The top is not. Its last whole sign-off run (run 9) failed, and its static IR drop
-is still open (section Power). Run 14 passed the top's timing and electrical checks with the clock entry described
-below, but it ran no other check.
+The slice is signed off (runs 15 and 17). The top's whole sign-off run on the clock entry described below and the
+slice's pins in pieces is run 18 (section Power). Stepping B0 is built on these A0 layouts, and its sign-off runs
+are listed in the README.
 
 Outline and pins
 ----------------
@@ -281,26 +281,28 @@ the bumps to the slices' M6 straps and each slice 1% from there to its cells and
      - state
    * - top
      - 2%
-     - 3.59% (25.1 mV at ``u_slice4``)
-     - 3.67% (25.7 mV at ``u_slice1``)
-     - 9
-     - open, in the sign-off pending list
+     - 0.32%
+     - 0.39%
+     - 18
+     - passes
    * - slice
      - 1%
      - 0.70%
      - 0.64%
-     - 15
+     - 17
      - passes
    * - both added
      - 3%
-     - 4.29%
-     - 4.31%
-     - 9 and 15
-     - open
+     - 1.02%
+     - 1.03%
+     - 17 and 18
+     - passes
 
-Most of the top's drop is the spreading of each bump's current through M8 and M9, which the rules cap at 2 um wide.
-The top's drop has not been analysed again since run 9, and runs 11 and 14 kept its grid. The block drew 558.6 mW at
-the typical corner in run 9, 549 mW of it in the eight slices. These power and drop figures are estimates, because
+The top's analysis draws each slice's current at the centre of each of the slice's supply pin shapes. The slice
+writes each M6 supply strap as 29 pieces one M5 strap pitch long, so that its current enters the top's grid along
+the strap, as its M5 straps load it; with one shape a strap the top read 3.59% and 3.67% (run 16, split by layer in
+run 13). A chip-level analysis of the abstract should keep the pieces. The block drew 558.5 mW at the typical corner
+in run 16, 548.6 mW of it in the eight slices. These power and drop figures are estimates, because
 the macro model has no power data and each macro is counted at a fixed 3 mW.
 
 Resets
@@ -402,10 +404,9 @@ views' 1,146 pins and 2,290 arcs. With ``FORCE_SINGLE`` clear both steppings giv
 since the latch change shows only inside the slices. Nothing in the ring tells the steppings apart. Software that
 needs to know can set ``FORCE_SINGLE`` and see whether ``DUAL_COUNT`` still grows while pairs that fit are issued.
 
-Timing moved little. The slice's setup at SS went from +46.4 to +46.2 ps, the top's stayed at +7.5 ps, and the
-paths through the new gates keep more than 300 ps of setup. The top's reach to a complete spare group grew to
-25.3 um, 0.3 um over the 25 um target (Cavern-RF design review, row B1). Run 12 used A0 databases that predate the
-clock trunk, so B0 must be made again on the current A0, and neither B0 level has been signed off.
+Timing moved little: the paths through the new gates keep more than 300 ps of setup, and the slice's sign-off
+setup and hold changed by under 1 ps (run 12). The top's reach to a complete spare group grew to 24.98 um, just
+inside the 25 um target (Cavern-RF design review, row B1).
 
 The chip takes one stepping at a time. Both steppings use the same cell names (``cavern``, ``rf_slice`` and the
 macro) in every view, so a chip library must hold either the A0 set or the B0 set, and a top's GDS must contain the

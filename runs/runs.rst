@@ -252,3 +252,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 2,527
      - :doc:`r17_slice_pins_in_pieces`
+   * - 18
+     - ``ef0dafd``
+     - cavern
+     - sign-off, whole run
+     - +43.1
+     - 0
+     - +13.3
+     - 157
+     - 0
+     - 5,995
+     - :doc:`r18_top_signoff_pass`
