@@ -22,5 +22,7 @@ changed, so the top's grid makes one narrower V6 array where an M7 strap crosses
 arrays, 3% of the V6 cuts onto the slices), and DRC and LVS pass with it. Timing and the other figures equal run 16,
 so ``runs/signoff.csv`` is unchanged.
 
-The report's main lines are in ``runs/reports/cavern_signoff_run18.txt``. Flat timing and the skew script were
-not run again: the top's cells, wires and clock tree are those of run 16, where they pass.
+The report's main lines are in ``runs/reports/cavern_signoff_run18.txt``. On the sign-off outputs of runs 17 and
+18, flat timing of both netlists gives the figures of run 16 in both modes (setup +35.9 ps at SS, hold +23.9 ps at
+SS and +12.4 ps at FF), and ``make clock_skew`` gives a mean arrival of 427.3 ps at SS and 268.5 ps at FF with skew
+33.4 and 48.0 ps at the top.
