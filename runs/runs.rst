@@ -263,3 +263,25 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 5,995
      - :doc:`r18_top_signoff_pass`
+   * - 19
+     - ``0dc356d``
+     - rf_slice B0
+     - sign-off, whole run
+     - +70.2
+     - 0
+     - +8.4
+     -
+     - 0
+     - 2,527
+     - :doc:`r19_b0_signoff`
+   * - 19
+     - ``0dc356d``
+     - cavern B0
+     - sign-off, 18 checks
+     - +43.1
+     - 0
+     - +13.3
+     -
+     - 0
+     - 5,995
+     - :doc:`r19_b0_signoff`

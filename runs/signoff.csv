@@ -28,3 +28,17 @@ rf_slice,setup_slack_ns,0.071005
 rf_slice,synth_cells,12199
 rf_slice,timed_endpoints,15024
 rf_slice,wire_length_um,199866
+rf_slice_b0,bench_cycles,4487
+rf_slice_b0,bench_dual_issue_pct,100
+rf_slice_b0,cell_area_um2,2527.41
+rf_slice_b0,core_area_um2,9795.89
+rf_slice_b0,die_area_um2,10273.7
+rf_slice_b0,excepted_endpoints,0
+rf_slice_b0,exceptions,2
+rf_slice_b0,hold_slack_ns,0.008358
+rf_slice_b0,period_ns,1.111
+rf_slice_b0,power_mw,68.5773
+rf_slice_b0,setup_slack_ns,0.070185
+rf_slice_b0,synth_cells,12202
+rf_slice_b0,timed_endpoints,15024
+rf_slice_b0,wire_length_um,200180
