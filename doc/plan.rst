@@ -637,9 +637,9 @@ pin straps alone, 0.544 um, would have left the top at 2.8%.
      - 1%
    * - top drop, one pin shape a strap (run 16), VDD and VSS
      - 3.59%, 3.67%
-   * - top drop, pins in pieces (run 13, trial build), VDD and VSS
+   * - top drop, pins in pieces (trial of run 13, sign-off run 18), VDD and VSS
      - 0.32%, 0.39%
-   * - slice drop (runs 13 and 15), VDD and VSS
+   * - slice drop (runs 15 and 17), VDD and VSS
      - 0.70%, 0.64%
 
 The drops of the two levels add at a macro, so the 3% is shared out and each level is signed off against its own
