@@ -238,7 +238,13 @@ ci:
 # Sign-off of both steppings of both levels from a clean build: each level to GDS, B0 by its ECO on
 # A0's routed databases, the sign-off command on all four configurations, and the project's own
 # checks. Every step runs; the target fails at the end if any step failed.
+# SIGNOFF_FLAGS goes to every sign-off run (--release for a release); a configuration named in
+# SIGNOFF_RECORD writes its figures to runs/signoff.csv instead of comparing them.
 .PHONY: signoff power_sources_check
+
+SIGNOFF_FLAGS ?=
+SIGNOFF_RECORD ?=
+signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
 
 power_sources_check:
 	@tclsh signoff/power_sources.tcl build/cavern/pdn/pdn.def | cmp -s - signoff/cavern_power.toml \
@@ -246,23 +252,23 @@ power_sources_check:
 
 SIGNOFF_STEPS := \
   "$(MAKE) slice" \
-  "signoff run signoff/rf_slice.toml" \
+  "$(call signoff_run,rf_slice)" \
   "$(MAKE) LEVEL=rf_slice check_floorplan" \
   "$(MAKE) LEVEL=rf_slice scan_sim" \
   "$(MAKE) LEVEL=rf_slice reset_sim_place" \
   "$(MAKE) view_check" \
   "$(MAKE) top" \
   "$(MAKE) power_sources_check" \
-  "signoff run signoff/cavern.toml" \
+  "$(call signoff_run,cavern)" \
   "$(MAKE) LEVEL=cavern check_floorplan" \
   "$(MAKE) LEVEL=cavern scan_sim" \
   "$(MAKE) LEVEL=cavern reset_sim_place" \
   "$(MAKE) flat_timing" \
   "$(MAKE) clock_skew" \
   "$(MAKE) LEVEL=rf_slice b0_level" \
-  "signoff run signoff/rf_slice_b0.toml" \
+  "$(call signoff_run,rf_slice_b0)" \
   "$(MAKE) LEVEL=cavern b0_level" \
-  "signoff run signoff/cavern_b0.toml" \
+  "$(call signoff_run,cavern_b0)" \
   "$(MAKE) LEVEL=rf_slice equiv_b0" \
   "$(MAKE) LEVEL=cavern equiv_b0" \
   "$(MAKE) xor_base" \
