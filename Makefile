@@ -238,13 +238,14 @@ ci:
 # Sign-off of both steppings of both levels from a clean build: each level to GDS, B0 by its ECO on
 # A0's routed databases, the sign-off command on all four configurations, and the project's own
 # checks. Every step runs; the target fails at the end if any step failed.
-# SIGNOFF_FLAGS goes to every sign-off run (--release for a release); a configuration named in
-# SIGNOFF_RECORD writes its figures to runs/signoff.csv instead of comparing them.
+# SIGNOFF_FLAGS goes to every sign-off run (--release for a release). A configuration named in
+# SIGNOFF_RECORD is run with --record alone and writes its figures to runs/signoff.csv, because a
+# release run compares figures with the record and refuses to write it.
 .PHONY: signoff power_sources_check
 
 SIGNOFF_FLAGS ?=
 SIGNOFF_RECORD ?=
-signoff_run = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) $(if $(filter $(1),$(SIGNOFF_RECORD)),--record)
+signoff_run = signoff run signoff/$(1).toml $(if $(filter $(1),$(SIGNOFF_RECORD)),--record,$(SIGNOFF_FLAGS))
 
 power_sources_check:
 	@tclsh signoff/power_sources.tcl build/cavern/pdn/pdn.def | cmp -s - signoff/cavern_power.toml \
