@@ -14,6 +14,21 @@ cavern,setup_slack_ns,0.043101
 cavern,synth_cells,20384
 cavern,timed_endpoints,36886
 cavern,wire_length_um,318301
+cavern_b0,bench_cycles,4487
+cavern_b0,bench_dual_issue_pct,100
+cavern_b0,cell_area_um2,5995.08
+cavern_b0,core_area_um2,106872
+cavern_b0,die_area_um2,107781
+cavern_b0,excepted_endpoints,300
+cavern_b0,exceptions,10
+cavern_b0,hold_slack_ns,0.013339
+cavern_b0,max_delays_ns,5.111
+cavern_b0,period_ns,1.111
+cavern_b0,power_mw,558.479
+cavern_b0,setup_slack_ns,0.043051
+cavern_b0,synth_cells,20370
+cavern_b0,timed_endpoints,36886
+cavern_b0,wire_length_um,318396
 rf_slice,bench_cycles,4487
 rf_slice,bench_dual_issue_pct,100
 rf_slice,cell_area_um2,2527.41
