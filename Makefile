@@ -270,6 +270,7 @@ SIGNOFF_STEPS := \
   "$(call signoff_run,rf_slice_b0)" \
   "$(MAKE) LEVEL=cavern b0_level" \
   "$(call signoff_run,cavern_b0)" \
+  "$(MAKE) flat_timing_b0" \
   "$(MAKE) LEVEL=rf_slice equiv_b0" \
   "$(MAKE) LEVEL=cavern equiv_b0" \
   "$(MAKE) xor_base" \
@@ -288,7 +289,7 @@ FLAT_OUT := build/flat_timing
 FLAT_TOP ?= build/signoff/cavern
 FLAT_SLICE ?= build/signoff/rf_slice
 
-.PHONY: flat_timing flat_timing_case handoff
+.PHONY: flat_timing flat_timing_b0 flat_timing_case handoff
 
 flat_timing:
 	@mkdir -p $(FLAT_OUT)
@@ -298,6 +299,11 @@ flat_timing:
 	    > $(FLAT_OUT)/$${mode}_$${corner}.log 2>&1 || status=1; \
 	  head -1 $(FLAT_OUT)/$${mode}_$${corner}.rpt 2>/dev/null || echo "$$mode $$corner: no report, see $(FLAT_OUT)"; \
 	done; done; exit $$status
+
+# The same for stepping B0, from the B0 levels' sign-off runs
+flat_timing_b0:
+	@$(MAKE) --no-print-directory flat_timing FLAT_TOP=build/signoff/cavern_b0 FLAT_SLICE=build/signoff/rf_slice_b0 \
+	  FLAT_OUT=build/flat_timing_b0
 
 # The flat timing script must fail when a level's parasitics are missing
 flat_timing_case:
