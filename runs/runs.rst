@@ -285,3 +285,58 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 5,995
      - :doc:`r19_b0_signoff`
+   * - 20
+     - ``5ad74a5``
+     - rf_slice
+     - release sign-off, clean checkout
+     - +71.0
+     - 0
+     - +8.0
+     -
+     - 0
+     - 2,527
+     - :doc:`r20_release_signoff`
+   * - 20
+     - ``5ad74a5``
+     - cavern
+     - release sign-off, clean checkout
+     - +43.1
+     - 0
+     - +13.3
+     -
+     - 0
+     - 5,995
+     - :doc:`r20_release_signoff`
+   * - 20
+     - ``5ad74a5``
+     - rf_slice B0
+     - release sign-off, clean checkout
+     - +70.2
+     - 0
+     - +8.4
+     -
+     - 0
+     - 2,527
+     - :doc:`r20_release_signoff`
+   * - 21
+     - ``5ad74a5``
+     - cavern B0
+     - sign-off, whole run, recorded
+     - +43.1
+     - 0
+     - +13.3
+     -
+     - 0
+     - 5,995
+     - :doc:`r20_release_signoff`
+   * - 22
+     - ``2becb41``
+     - cavern B0
+     - release sign-off, clean checkout
+     - +43.1
+     - 0
+     - +13.3
+     -
+     - 0
+     - 5,995
+     - :doc:`r20_release_signoff`
