@@ -8,9 +8,9 @@ numbered from west to east, and every slice holds eight register-file macros. Th
 routes its signals on M1 to M7 and keeps M8 and M9 for power. What the ports and ring registers do is given in the
 Cavern-RF interface. These notes add what the chip needs to place, clock, power, test and time the block.
 
-The slice is signed off (runs 15 and 17). The top's whole sign-off run on the clock entry described below and the
-slice's pins in pieces is run 18 (section Power). Stepping B0 is built on these A0 layouts, and its sign-off runs
-are listed in the README.
+Both steppings of both levels are signed off with the release bars (release 1.0, runs 20 to 22), on the clock
+entry described below and with the slice's supply pins in pieces (section Power). Stepping B0 is built on the A0
+layouts by metal-only changes, and its views differ from A0's only where the section Stepping B0 says.
 
 Outline and pins
 ----------------
@@ -87,12 +87,9 @@ slices 0 and 4, and each further column is 169.344 um to the east. These pins ar
 track. From there the clock reaches the spine in about 75 um, and a buffered trunk along the spine reaches every
 slice clock pin through three buffers (the Cavern-RF plan, section Clock trees). The pin used to stand on the west
 edge with the other control pins, where the whole spine lay in front of the far slices. The insertion delay was then
-708 ps at SS, and the hold buffers that its window called for left setup 7.5 ps short on ``wb_warp`` (runs 11 and
-14). The core's clock route must therefore come to the north edge over that channel.
-
-Run 14 was built before the outline was frozen, on a spine head one site narrower. Its die was 722.736 um wide with
-the clock pin at x = 388.620 um, so every slice and the pin sat 0.432 um further west. No run has timed the frozen
-outline yet.
+708 ps at SS, and the hold buffers that its window called for left setup 7.5 ps short on ``wb_warp`` (run 11). The
+core's clock route must therefore come to the north edge over that channel. The figures below are from the release
+runs on the frozen outline (run 20).
 
 The core's load/store return bus may use M6 over each slice row. The abstract leaves M6 open in one band across
 each row, 21.578 um high (y = 88.091 to 109.669 um in the north row and 39.371 to 60.949 um in the south row), from
@@ -122,13 +119,15 @@ The two clocks are asynchronous. The block's constraints time ``ring_clk``, and 
 nine core periods, so that the timer finds a common period (plan, section Clocks and modes).
 
 Both levels count their port budgets from the mean clock arrival at their own registers, which we call the reference
-edge here. In run 14 the top's ``clk`` registers saw the clock 413.7 ps after the pin at SS and 255.6 ps after it at
-FF (late arrivals), and the slices' registers are balanced to the same point. The core's tree must therefore bring
-``clk`` to the block's pin about 414 ps ahead of the core's own registers at SS and 256 ps ahead at FF. Any
-difference is skew between the core's registers and the block's and comes out of the budgets below. The block's
-Liberty views contain its own tree, so chip timing with them sees the insertion directly. The 5% derates open a
-window of a tenth of the insertion at every port (41 ps at SS and 26 ps at FF, run 14), which the block's hold repair
-covers.
+edge here. In run 20 the top's ``clk`` registers saw the clock 378.9 ps after a sharp edge at the pin at SS and
+247.0 ps after it at FF (each register midway between its early and late arrival), and the slices' registers are
+balanced to the same point. Sign-off drives ``clk`` through a modelled BUFx4, which puts the same registers at
+401.5 ps and 255.2 ps, or 427.3 ps and 268.5 ps as late arrivals (``make clock_skew``). The core's tree must
+therefore bring ``clk`` to the block's pin about 379 ps ahead of the core's own registers at SS and 247 ps ahead at
+FF. Any difference is skew between the core's registers and the block's and comes out of the budgets below. The
+block's Liberty views contain its own tree, so chip timing with them sees the insertion directly. The 5% derates
+open a window of a tenth of the insertion at every port (41 ps at SS and 26 ps at FF), which the block's hold
+repair covers.
 
 .. list-table:: Budgets at the block's pins in function mode, from the reference edge
    :header-rows: 1
@@ -208,8 +207,8 @@ covers.
 
 In shift mode every ``clk`` and scan port has 4,000 ps each way and a minimum of 0. A minimum of 0 means that an
 input may change at the reference edge but not before it, and that an output changes no earlier than that edge. In
-run 14 the worst input hold was +10.3 ps (``dec_op[49]`` at FF) and the worst output hold +46.0 ps (``iss_op[134]``
-at FF). The views assume a BUFx4 (``BUFx4_ASAP7_75t_R``) driving every input and 5 fF on every output, so the core
+run 20 the worst hold of the block, inputs included, was +13.3 ps at FF, and the worst output hold +46.1 ps
+(``iss_op[42]`` at FF). The views assume a BUFx4 (``BUFx4_ASAP7_75t_R``) driving every input and 5 fF on every output, so the core
 should drive each input with a buffer of at least that strength placed near the pin and keep each output's load
 near 5 fF.
 
@@ -302,7 +301,7 @@ The top's analysis draws each slice's current at the centre of each of the slice
 writes each M6 supply strap as 29 pieces one M5 strap pitch long, so that its current enters the top's grid along
 the strap, as its M5 straps load it; with one shape a strap the top read 3.59% and 3.67% (run 16, split by layer in
 run 13). A chip-level analysis of the abstract should keep the pieces. The block drew 558.5 mW at the typical corner
-in run 16, 548.6 mW of it in the eight slices. These power and drop figures are estimates, because
+in runs 16 and 20, 548.6 mW of it in the eight slices, and 558.5 mW in B0 (run 21). These power and drop figures are estimates, because
 the macro model has no power data and each macro is counted at a fixed 3 mW.
 
 Resets
@@ -377,7 +376,7 @@ Stepping B0
 -----------
 
 B0 is A0 with two changes made in metal only (the plan, section Respin B0, and Cavern-RF spare cells and stepping
-B0). The figures are from run 12.
+B0). The figures are from run 20.
 
 .. list-table::
    :header-rows: 1
@@ -404,8 +403,8 @@ views' 1,146 pins and 2,290 arcs. With ``FORCE_SINGLE`` clear both steppings giv
 since the latch change shows only inside the slices. Nothing in the ring tells the steppings apart. Software that
 needs to know can set ``FORCE_SINGLE`` and see whether ``DUAL_COUNT`` still grows while pairs that fit are issued.
 
-Timing moved little: the paths through the new gates keep more than 300 ps of setup, and the slice's sign-off
-setup and hold changed by under 1 ps (run 12). The top's reach to a complete spare group grew to 24.98 um, just
+Timing moved little: the paths through the new gates keep more than 230 ps of setup at SS and 100 ps of hold at FF,
+and the slice's sign-off setup and hold changed by under 1 ps (runs 20 and 21). The top's reach to a complete spare group grew to 24.98 um, just
 inside the 25 um target (Cavern-RF design review, row B1).
 
 The chip takes one stepping at a time. Both steppings use the same cell names (``cavern``, ``rf_slice`` and the
@@ -452,37 +451,50 @@ Hand-off views
      - ``build/handoff/LEVEL``
      - ``build/handoff/LEVEL_b0``
    * - routed database and DEF
-     - not written
      - ``LEVEL.odb``, ``LEVEL.def``
+     - the same
    * - GDS, the top's with its slices merged in
      - ``LEVEL.gds``
-     - ``LEVEL.gds``
+     - the same
    * - abstract
      - ``LEVEL.lef``
-     - ``LEVEL.lef``
+     - the same
    * - Liberty at SS, TT and FF (estimates)
      - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - the same
+   * - mean clock arrival at the level's registers, ps, one file a corner
+     - ``LEVEL_ss.latency``, ``LEVEL_tt.latency``, ``LEVEL_ff.latency``
+     - the same
    * - netlist
      - ``LEVEL.v``
-     - ``LEVEL.v``
+     - the same
    * - parasitics
      - ``LEVEL.spef``
-     - ``LEVEL.spef``
-   * - constraints
-     - ``LEVEL.sdc``, both modes, as in the repository
-     - ``LEVEL_func.sdc`` and ``LEVEL_shift.sdc``, written out flat
+     - the same
+   * - constraints, written out flat for each mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the same
 
 The Liberty views are estimates at every corner. The register-file macro has only a typical model, which serves at
 SS and FF as well (the slice widens its derate on the macro to 10% each way), and the top's views time the slices
 through the slice's own Liberty and abstract. The flat timing of both netlists, which checks that abstraction, gave
-+40.5 ps of setup at SS and +10.3 ps of hold at FF in run 14. The parasitics are the flow's own extraction of the
-final database, while the Liberty views are timed on the extraction that sign-off uses. In run 14 the two differed
-by up to 7.5 ps on the slice's output paths. The macro has no layout in the kit, so every GDS holds
++35.9 ps of setup at SS and +12.4 ps of hold at FF for A0 (run 20) and +35.8 ps and +12.4 ps for B0 (run 21). The
+views, their SPEF and the top's hold ECO share one extraction with the kit's via resistances, and ``make
+view_check`` finds the slice views within 0.41 ps of the slice netlist on every port path at SS and FF. Each view
+is written in a session of its own corner. The macro has no layout in the kit, so every GDS holds
 ``fakeregfile_128x64`` as an empty cell of that name, and the chip's GDS must supply it.
 
-The A0 constraints are the repository's own. They take their mode from ``SIGNOFF_MODE`` and find the reference
-register with the sign-off command's SDC procedures, so they run only where that command is installed. The B0
-hand-off writes each mode's constraints flat, with the reference register taken from the routed tree. The flow
-writes each level's mean clock arrival beside its views, one file for each corner, but neither hand-off copies it,
-and the figures in section Clocks and port budgets stand in for it.
+The constraint files are written from each level's routed database, with the port budgets counted from a register
+of the routed tree, so they need nothing but a timer. The latency files give the mean clock arrival at the level's registers,
+each register taken midway between its early and late arrival as for the port budgets, counted from an ideal edge
+at the ``clk`` pin (the top: 378.9 ps at SS and 247.0 ps at FF). The views are written without the SDC's driving
+cell, a BUFx4 at every input, because the timing model would count it into every arc from the clock port. Sign-off
+and ``make clock_skew`` keep that BUFx4 on ``clk``, which adds 22.6 ps at SS and 8.2 ps at FF to the top's mean
+(401.5 ps and 255.2 ps midway, the late 427.3 ps and 268.5 ps of section Clocks and port budgets). With the driving
+cell left out, ``make clock_skew``'s script gives 378.9 ps at SS on sign-off's parasitics of run 20, the latency
+file's figure. A chip's tree should therefore bring ``clk`` to the pin the latency file's time ahead of the core's
+registers, with an edge as sharp as it can make.
+
+Both hand-off targets were run end to end on the build of run 20 (A0 in the clean checkout, 2.5 minutes with the
+views already built, and A0 and B0 in the working build), and the A0 netlists, DEF files, Liberty views, latency
+files and constraints are the same byte for byte in both builds.
