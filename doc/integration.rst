@@ -8,7 +8,7 @@ numbered from west to east, and every slice holds eight register-file macros. Th
 routes its signals on M1 to M7 and keeps M8 and M9 for power. What the ports and ring registers do is given in the
 Cavern-RF interface. These notes add what the chip needs to place, clock, power, test and time the block.
 
-Both steppings of both levels are signed off with the release bars (release 1.0, runs 20 to 22), on the clock
+Both steppings of both levels are signed off with the release bars (release 1.0, runs 20 to 23), on the clock
 entry described below and with the slice's supply pins in pieces (section Power). Stepping B0 is built on the A0
 layouts by metal-only changes, and its views differ from A0's only where the section Stepping B0 says.
 

@@ -340,3 +340,47 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 5,995
      - :doc:`r20_release_signoff`
+   * - 23
+     - ``ef40de5``
+     - rf_slice
+     - release sign-off, one make signoff, clean checkout
+     - +71.0
+     - 0
+     - +8.0
+     -
+     - 0
+     - 2,527
+     - :doc:`r23_make_signoff_release`
+   * - 23
+     - ``ef40de5``
+     - cavern
+     - release sign-off, one make signoff, clean checkout
+     - +43.1
+     - 0
+     - +13.3
+     -
+     - 0
+     - 5,995
+     - :doc:`r23_make_signoff_release`
+   * - 23
+     - ``ef40de5``
+     - rf_slice B0
+     - release sign-off, one make signoff, clean checkout
+     - +70.2
+     - 0
+     - +8.4
+     -
+     - 0
+     - 2,527
+     - :doc:`r23_make_signoff_release`
+   * - 23
+     - ``ef40de5``
+     - cavern B0
+     - release sign-off, one make signoff, clean checkout
+     - +43.1
+     - 0
+     - +13.3
+     -
+     - 0
+     - 5,995
+     - :doc:`r23_make_signoff_release`
