@@ -21,8 +21,8 @@ equiv_place: place
 # Reset simulation
 # The top runs with the slice netlist of the same stage in place of the black box.
 ifeq ($(LEVEL),cavern)
-SLICE_SYNTH_NETLIST := --netlist build/rf_slice/synth/synth.v
-SLICE_PLACE_NETLIST := --netlist build/rf_slice/place/place.odb
+SLICE_SYNTH_NETLIST = --netlist $(SLICE_BUILD)/synth/synth.v
+SLICE_PLACE_NETLIST = --netlist $(SLICE_BUILD)/place/place.odb
 endif
 
 reset_sim: synth
