@@ -8,9 +8,18 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 
-BUILD ?= build/$(LEVEL)
-SDC   ?= constraints/$(LEVEL).sdc
-VIEWS ?= build/rf_slice/views
+# Speed grade
+# GRADE=1ghz builds the 1 GHz grade of stepping B0 from the B0 RTL, with its own constraints and
+# level settings, under build/1ghz. Without GRADE every default is release 1.0's.
+GRADE ?=
+export GRADE
+GRADE_TAG := $(if $(GRADE),_$(GRADE))
+OUT_ROOT := build$(if $(GRADE),/$(GRADE))
+
+BUILD ?= $(OUT_ROOT)/$(LEVEL)
+SDC   ?= constraints/$(LEVEL)$(GRADE_TAG).sdc
+SLICE_BUILD ?= $(OUT_ROOT)/rf_slice
+VIEWS ?= $(SLICE_BUILD)/views
 export SLICE_VIEWS := $(VIEWS)
 
 RTL_FILES := rtl/cavern_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
@@ -19,7 +28,15 @@ RTL_FILES += $(sort $(wildcard rtl/top/*.sv))
 BLOCK_VIEWS := $(VIEWS)/rf_slice.lef $(VIEWS)/rf_slice_ss.lib $(VIEWS)/rf_slice_ff.lib
 endif
 
-SETTINGS := flow/common.tcl flow/levels/$(LEVEL).tcl $(SDC) $(BLOCK_VIEWS)
+# A grade takes every change of the respin, so it is built from the patched copy that make b0_rtl makes.
+ifneq ($(GRADE),)
+GRADE_RTL := build/b0/rtl
+RTL_FILES := $(patsubst rtl/%,$(GRADE_RTL)/%,$(RTL_FILES))
+$(RTL_FILES): $(GRADE_RTL)/patched ;
+endif
+
+SETTINGS := flow/common.tcl flow/levels/$(LEVEL).tcl $(if $(GRADE),flow/levels/$(LEVEL)$(GRADE_TAG).tcl) $(SDC) \
+            $(BLOCK_VIEWS)
 
 .PHONY: all slice top synth floorplan scan_swap pdn place_global scan_stitch spares place \
         cts route_global route_detail eco final gds views picture model clean FORCE
@@ -138,7 +155,7 @@ PYTHON_EXE ?= python3
 GDS_MERGE := $(PYTHON_EXE) flow/gds_merge.py
 ifeq ($(LEVEL),cavern)
 BLOCK_LEF := $(VIEWS)/rf_slice.lef
-BLOCK_GDS := build/rf_slice/final/final.gds
+BLOCK_GDS := $(SLICE_BUILD)/final/final.gds
 
 $(BLOCK_GDS):
 	$(MAKE) LEVEL=rf_slice gds
@@ -215,7 +232,9 @@ floorplan_cases: build/rf_slice/place/place.odb
 	PNR="$(PNR)" sh tests/cases/floorplan/run.sh
 
 scan_sim: $(BUILD)/place/place.odb
-	SCAN_SIM_CMD='$(SCAN_SIM_RUN)' scripts/scan_sim --level $(LEVEL)
+	SCAN_SIM_CMD='$(SCAN_SIM_RUN)' scripts/scan_sim --level $(LEVEL) --out $(BUILD)/scan_sim \
+	  --netlist $(BUILD)/scan_stitch/scan_stitch.v \
+	  $(if $(filter cavern,$(LEVEL)),--netlist $(SLICE_BUILD)/scan_stitch/scan_stitch.v)
 
 # Continuous integration: the function checks of both levels, the slice flow through placement
 # with its equivalence proof and floorplan check, and the early sign-off of both levels.
@@ -248,7 +267,7 @@ SIGNOFF_RECORD ?=
 signoff_run = signoff run signoff/$(1).toml $(if $(filter $(1),$(SIGNOFF_RECORD)),--record,$(SIGNOFF_FLAGS))
 
 power_sources_check:
-	@tclsh signoff/power_sources.tcl build/cavern/pdn/pdn.def | cmp -s - signoff/cavern_power.toml \
+	@tclsh signoff/power_sources.tcl $(OUT_ROOT)/cavern/pdn/pdn.def | cmp -s - signoff/cavern_power.toml \
 	  || { echo "signoff/cavern_power.toml does not match the grid: run signoff/power_sources.tcl"; exit 1; }
 
 SIGNOFF_STEPS := \
@@ -284,10 +303,40 @@ signoff:
 	if [ $$status -ne 0 ]; then printf "make signoff: failed steps:$$failed\n"; else echo "make signoff: every step passed"; fi; \
 	exit $$status
 
+# Sign-off of the 1 GHz grade, both levels from a clean build of the B0 RTL: the flow to GDS, the
+# sign-off command on both grade configurations, the project's own checks at 1.000 ns, and release
+# 1.0 rebuilt and compared with its checksums. Every step runs, and the failures are listed at the end.
+.PHONY: signoff_1ghz
+
+GRADE_STEPS := \
+  "$(MAKE) GRADE=1ghz slice" \
+  "$(call signoff_run,rf_slice_1ghz)" \
+  "$(MAKE) GRADE=1ghz LEVEL=rf_slice check_floorplan" \
+  "$(MAKE) GRADE=1ghz LEVEL=rf_slice scan_sim" \
+  "$(MAKE) GRADE=1ghz LEVEL=rf_slice reset_sim_place" \
+  "$(MAKE) GRADE=1ghz view_check" \
+  "$(MAKE) GRADE=1ghz top" \
+  "$(MAKE) GRADE=1ghz power_sources_check" \
+  "$(call signoff_run,cavern_1ghz)" \
+  "$(MAKE) GRADE=1ghz LEVEL=cavern check_floorplan" \
+  "$(MAKE) GRADE=1ghz LEVEL=cavern scan_sim" \
+  "$(MAKE) GRADE=1ghz LEVEL=cavern reset_sim_place" \
+  "$(MAKE) GRADE=1ghz flat_timing" \
+  "$(MAKE) GRADE=1ghz clock_skew" \
+  "$(MAKE) GRADE=1ghz slvt_share" \
+  "$(MAKE) release_check"
+
+signoff_1ghz:
+	@status=0; failed=""; for step in $(GRADE_STEPS); do \
+	  echo "== $$step"; eval "$$step" || { status=1; failed="$$failed\n  $$step"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then printf "make signoff_1ghz: failed steps:$$failed\n"; else echo "make signoff_1ghz: every step passed"; fi; \
+	exit $$status
+
 # Flat timing of the top with its eight slices, from each level's sign-off netlist and parasitics
-FLAT_OUT := build/flat_timing
-FLAT_TOP ?= build/signoff/cavern
-FLAT_SLICE ?= build/signoff/rf_slice
+FLAT_OUT := $(OUT_ROOT)/flat_timing
+FLAT_TOP ?= build/signoff/cavern$(GRADE_TAG)
+FLAT_SLICE ?= build/signoff/rf_slice$(GRADE_TAG)
 
 .PHONY: flat_timing flat_timing_b0 flat_timing_case handoff
 
@@ -295,6 +344,7 @@ flat_timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; for mode in func shift; do for corner in ss ff; do \
 	  MODE=$$mode CORNER=$$corner TOP_SIGNOFF=$(FLAT_TOP) SLICE_SIGNOFF=$(FLAT_SLICE) LEVEL=cavern \
+	  SDC_FILE=constraints/cavern$(GRADE_TAG).sdc \
 	  REPORT=$(FLAT_OUT)/$${mode}_$${corner}.rpt $(PNR_RUN) scripts/flat_timing.tcl \
 	    > $(FLAT_OUT)/$${mode}_$${corner}.log 2>&1 || status=1; \
 	  head -1 $(FLAT_OUT)/$${mode}_$${corner}.rpt 2>/dev/null || echo "$$mode $$corner: no report, see $(FLAT_OUT)"; \
@@ -311,8 +361,23 @@ flat_timing_case:
 	then echo "FAIL flat_timing_case: passed without the slice's parasitics"; exit 1; \
 	else echo "PASS flat_timing_case: fails without the slice's parasitics"; fi
 
+# Threshold mix and leakage of both routed levels, against the specification's 35% SLVT share
+.PHONY: slvt_share slvt_share_case
+
+slvt_share:
+	python3 scripts/slvt_share.py --level rf_slice $(OUT_ROOT)/rf_slice/final/final.def \
+	  --level cavern $(OUT_ROOT)/cavern/final/final.def
+
+# The share script must fail on a layout whose components it cannot read
+slvt_share_case:
+	@mkdir -p build/slvt_share_case
+	@grep -v '^COMPONENTS' $(OUT_ROOT)/rf_slice/final/final.def > build/slvt_share_case/final.def
+	@if python3 scripts/slvt_share.py --level rf_slice build/slvt_share_case/final.def > /dev/null 2>&1; \
+	then echo "FAIL slvt_share_case: passed on a layout without components"; exit 1; \
+	else echo "PASS slvt_share_case: fails on a layout without components"; fi
+
 # Slice views against the slice netlist on the views' own extraction, port by port, at both corners
-VIEW_CHECK_OUT := build/view_check
+VIEW_CHECK_OUT := $(OUT_ROOT)/view_check
 VIEW_CHECK_BOUND := 1.0
 
 .PHONY: view_check view_check_case
@@ -320,7 +385,7 @@ view_check:
 	@mkdir -p $(VIEW_CHECK_OUT)
 	@status=0; for corner in ss ff; do for side in netlist view; do \
 	  CORNER=$$corner SIDE=$$side TABLE=$(VIEW_CHECK_OUT)/$${side}_$$corner.txt LEVEL=rf_slice \
-	  NETLIST=build/rf_slice/final/final.v SPEF=$(VIEWS)/rf_slice.spef \
+	  NETLIST=$(SLICE_BUILD)/final/final.v SPEF=$(VIEWS)/rf_slice.spef \
 	  VIEW_LIB=$(VIEWS)/rf_slice_$(or $(VIEW_CHECK_LIB_CORNER),$$corner).lib \
 	  $(PNR_RUN) scripts/view_check.tcl > $(VIEW_CHECK_OUT)/$${side}_$$corner.log 2>&1 || status=1; \
 	done; echo "rf_slice views at $$corner:"; \
@@ -334,7 +399,7 @@ view_check_case:
 	else echo "PASS view_check_case: fails on the typical view"; fi
 
 # Clock insertion delay and skew of both levels at both corners, from each level's routed layout
-SKEW_OUT := build/clock_skew
+SKEW_OUT := $(OUT_ROOT)/clock_skew
 SKEW_SPEF ?=
 
 .PHONY: clock_skew clock_skew_case
@@ -343,8 +408,9 @@ clock_skew:
 	@mkdir -p $(SKEW_OUT)
 	@status=0; for level in rf_slice cavern; do for corner in ss ff; do \
 	  name=$${level}_$${corner}; \
-	  LEVEL=$$level CORNER=$$corner MODE=func DEF=build/$$level/final/final.def \
-	  SPEF=$(or $(SKEW_SPEF),build/$$level/final/final.spef) REPORT=$(SKEW_OUT)/$$name.rpt \
+	  LEVEL=$$level CORNER=$$corner MODE=func DEF=$(OUT_ROOT)/$$level/final/final.def \
+	  SPEF=$(or $(SKEW_SPEF),$(OUT_ROOT)/$$level/final/final.spef) REPORT=$(SKEW_OUT)/$$name.rpt \
+	  SDC_FILE=constraints/$$level$(GRADE_TAG).sdc \
 	  $(PNR_RUN) scripts/clock_skew.tcl > $(SKEW_OUT)/$$name.log 2>&1 || status=1; \
 	  sed '/^$$/q' $(SKEW_OUT)/$$name.rpt 2>/dev/null || { echo "$$level $$corner: no report"; grep -m1 Error $(SKEW_OUT)/$$name.log; }; \
 	done; done; exit $$status
@@ -358,14 +424,17 @@ clock_skew_case:
 	then echo "FAIL clock_skew_case: a report was written without parasitics"; exit 1; \
 	else echo "PASS clock_skew_case: fails without parasitics"; fi
 
-# Hand-off views of both levels: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC
+# Hand-off views of both levels: GDS, abstract LEF, Liberty at three corners, netlist, SPEF, SDC.
+# Without GRADE this is release 1.0's stepping A0, and the grades in HANDOFF_GRADES follow, each in
+# folders of its own (build/handoff/LEVEL_GRADE).
 HANDOFF := build/handoff
+HANDOFF_GRADES ?= 1ghz
 
 handoff:
 	$(MAKE) top
 	$(MAKE) LEVEL=cavern top_views
 	@for level in rf_slice cavern; do \
-	  dir=$(HANDOFF)/$$level; build=build/$$level; views=$$build/views; mkdir -p $$dir; \
+	  dir=$(HANDOFF)/$$level$(GRADE_TAG); build=$(OUT_ROOT)/$$level; views=$$build/views; mkdir -p $$dir; \
 	  cp $$build/final/final.odb $$dir/$$level.odb; \
 	  cp $$build/final/final.def $$dir/$$level.def; \
 	  cp $$build/final/final.gds $$dir/$$level.gds; \
@@ -374,15 +443,27 @@ handoff:
 	  cp $$views/$$level.lef $$views/$${level}_ss.lib $$views/$${level}_tt.lib $$views/$${level}_ff.lib $$dir/; \
 	  cp $$views/$${level}_ss.latency $$views/$${level}_tt.latency $$views/$${level}_ff.latency $$dir/; \
 	  for mode in func shift; do \
-	    LEVEL=$$level THREADS=$(THREADS) MODE=$$mode SDC=constraints/$$level.sdc \
+	    LEVEL=$$level THREADS=$(THREADS) MODE=$$mode SDC=constraints/$$level$(GRADE_TAG).sdc \
 	    IN_DB=$$build/final/final.odb OUT=$$dir/$${level}_$$mode.sdc $(PNR_RUN) scripts/mode_sdc.tcl \
 	      > $$build/mode_sdc_$$mode.log 2>&1 || { tail -20 $$build/mode_sdc_$$mode.log; exit 1; }; \
 	  done; \
 	done
-	@ls -l $(HANDOFF)/*
+	@ls -l $(HANDOFF)/*$(GRADE_TAG)
+	$(if $(GRADE),,$(foreach grade,$(HANDOFF_GRADES),$(MAKE) GRADE=$(grade) handoff;))
+
+# Release 1.0 rebuilt: its hand-off views of both steppings against the committed checksums
+.PHONY: release_check release_sums
+
+release_check:
+	$(MAKE) GRADE= HANDOFF_GRADES= handoff handoff_b0
+	scripts/release_sums.sh check $(HANDOFF) release/1.0.sha256
+
+# Writes the list again, from a hand-off that release_check has built: only for a new release
+release_sums:
+	scripts/release_sums.sh write $(HANDOFF) release/1.0.sha256
 
 ifeq ($(LEVEL),cavern)
-TOP_VIEWS := build/cavern/views
+TOP_VIEWS := $(BUILD)/views
 .PHONY: top_views
 top_views: $(BUILD)/final/final.odb
 	@mkdir -p $(TOP_VIEWS)/reports

@@ -7,7 +7,7 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 set def_file $::env(DEF)
 set spef_file $::env(SPEF)
-set sdc_file constraints/$level.sdc
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/$level.sdc"}]
 set report $::env(REPORT)
 file delete -force $report
 

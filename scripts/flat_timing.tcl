@@ -59,7 +59,7 @@ foreach clock {clk ring_clk} {
 # Constraints of the top in the chosen mode, after the tree
 set ::constraint_mode $mode
 set ::clock_tree_built 1
-read_sdc constraints/cavern.sdc
+read_sdc [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/cavern.sdc"}]
 set_propagated_clock [all_clocks]
 
 # The macro has a typical view only, so it is derated as the slice's constraints do

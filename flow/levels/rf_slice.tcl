@@ -71,3 +71,9 @@ set fill_cells {}
 foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
+
+# Speed grade
+# A grade's own settings are read over these ones.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/levels/${top_module}_$::env(GRADE).tcl
+}

@@ -1,0 +1,66 @@
+# Lane slice, 1 GHz grade: stepping B0 implemented again for 1.000 ns
+
+include = "signoff/rf_slice_1ghz.limits.toml"
+design = "designs/rf_slice_1ghz.json"
+
+[files]
+synth = "build/1ghz/rf_slice/synth/synth.v"
+def = "build/1ghz/rf_slice/final/final.def"
+gds = "build/1ghz/rf_slice/final/final.gds"
+
+# Modes
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rf_slice_1ghz.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rf_slice_1ghz.sdc"]
+
+# Register-file macro, with our own model because the kit's has other ports
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
+
+# Port budgets, derived from the top's in the slice constraints
+
+[[timing.port]]
+name = ["bnd_*", "rst_n", "stat_clear", "scan_in*", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["wb_*"]
+modes = ["func"]
+input_ns = [0.0, 0.545]
+
+[[timing.port]]
+name = ["opd_*"]
+modes = ["func"]
+output_ns = [0.0, 0.599]
+
+[[timing.port]]
+name = ["stat_collision", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.689]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the three chains are stitched after global placement"
