@@ -237,7 +237,8 @@ scan_sim: $(BUILD)/place/place.odb
 	  $(if $(filter cavern,$(LEVEL)),--netlist $(SLICE_BUILD)/scan_stitch/scan_stitch.v)
 
 # Continuous integration: the function checks of both levels, the slice flow through placement
-# with its equivalence proof and floorplan check, and the early sign-off of both levels.
+# with its equivalence proof and floorplan check, and the early sign-off of both levels, for release
+# 1.0 and for the 1 GHz grade.
 CI_OUT := build/ci
 
 ci:
@@ -253,6 +254,14 @@ ci:
 	$(MAKE) LEVEL=rf_slice views
 	$(MAKE) LEVEL=cavern synth
 	signoff run signoff/cavern.toml --early build/cavern/synth/synth.v --out $(CI_OUT)/early_cavern
+	$(MAKE) slvt_share_case
+	$(MAKE) release_sums_case
+	signoff run signoff/cavern_1ghz.toml --only design,bench --out $(CI_OUT)/function_cavern_1ghz
+	$(MAKE) GRADE=1ghz LEVEL=rf_slice place
+	signoff run signoff/rf_slice_1ghz.toml --early build/1ghz/rf_slice/place/place.def --out $(CI_OUT)/early_rf_slice_1ghz
+	$(MAKE) GRADE=1ghz LEVEL=rf_slice views
+	$(MAKE) GRADE=1ghz LEVEL=cavern synth
+	signoff run signoff/cavern_1ghz.toml --early build/1ghz/cavern/synth/synth.v --out $(CI_OUT)/early_cavern_1ghz
 
 # Sign-off of both steppings of both levels from a clean build: each level to GDS, B0 by its ECO on
 # A0's routed databases, the sign-off command on all four configurations, and the project's own
@@ -457,6 +466,14 @@ handoff:
 release_check:
 	$(MAKE) GRADE= HANDOFF_GRADES= handoff handoff_b0
 	scripts/release_sums.sh check $(HANDOFF) release/1.0.sha256
+
+# The comparison must fail on a hand-off that lacks the release's files
+.PHONY: release_sums_case
+release_sums_case:
+	@rm -rf build/release_sums_case && mkdir -p build/release_sums_case
+	@if scripts/release_sums.sh check build/release_sums_case release/1.0.sha256 > /dev/null 2>&1; \
+	then echo "FAIL release_sums_case: an empty hand-off passed"; exit 1; \
+	else echo "PASS release_sums_case: an empty hand-off fails"; fi
 
 # Writes the list again, from a hand-off that release_check has built: only for a new release
 release_sums:

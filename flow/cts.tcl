@@ -52,6 +52,31 @@ proc input_of {inst} {
   return ""
 }
 
+# A leaf behind a clock gate would stop the macro's clock whenever the gate closes, so only leaves
+# whose buffers trace back to the clock port without a gate may feed a macro.
+proc ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[input_of $inst] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 1
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 set leaves {}
 foreach net [$block getNets] {
   set driver ""
@@ -64,7 +89,7 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || $registers == 0 || [$net isDoNotTouch]
-      || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      || ![regexp {^BUF} [[$driver getMaster] getName]] || ![ungated $driver]} {
     continue
   }
   lassign [$driver getLocation] x y
