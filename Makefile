@@ -256,8 +256,8 @@ ci:
 	signoff run signoff/cavern.toml --early build/cavern/synth/synth.v --out $(CI_OUT)/early_cavern
 	$(MAKE) slvt_share_case
 	$(MAKE) release_sums_case
-	signoff run signoff/cavern_1ghz.toml --only design,bench --out $(CI_OUT)/function_cavern_1ghz
 	$(MAKE) GRADE=1ghz LEVEL=rf_slice place
+	signoff run signoff/cavern_1ghz.toml --only design,bench --out $(CI_OUT)/function_cavern_1ghz
 	signoff run signoff/rf_slice_1ghz.toml --early build/1ghz/rf_slice/place/place.def --out $(CI_OUT)/early_rf_slice_1ghz
 	$(MAKE) GRADE=1ghz LEVEL=rf_slice views
 	$(MAKE) GRADE=1ghz LEVEL=cavern synth
@@ -384,6 +384,34 @@ slvt_share_case:
 	@if python3 scripts/slvt_share.py --level rf_slice build/slvt_share_case/final.def > /dev/null 2>&1; \
 	then echo "FAIL slvt_share_case: passed on a layout without components"; exit 1; \
 	else echo "PASS slvt_share_case: fails on a layout without components"; fi
+
+# Endpoints by path class, flat (the top with its slices) and the slice alone, func mode at SS and FF
+PATH_CLASSES_OUT ?= $(OUT_ROOT)/path_classes
+PATH_CLASSES_SDC ?= $(GRADE_TAG)
+
+.PHONY: path_classes path_classes_case
+
+path_classes:
+	@mkdir -p $(PATH_CLASSES_OUT)
+	@status=0; for corner in ss ff; do \
+	  LEVEL=cavern MODE=func CORNER=$$corner TOP_SIGNOFF=$(FLAT_TOP) SLICE_SIGNOFF=$(FLAT_SLICE) \
+	  SDC_FILE=constraints/cavern$(PATH_CLASSES_SDC).sdc REPORT=$(PATH_CLASSES_OUT)/flat_func_$$corner.rpt \
+	  $(PNR_RUN) scripts/path_classes.tcl > $(PATH_CLASSES_OUT)/flat_func_$$corner.log 2>&1 || status=1; \
+	  LEVEL=rf_slice MODE=func CORNER=$$corner SLICE_SIGNOFF=$(FLAT_SLICE) \
+	  SDC_FILE=constraints/rf_slice$(PATH_CLASSES_SDC).sdc REPORT=$(PATH_CLASSES_OUT)/slice_func_$$corner.rpt \
+	  $(PNR_RUN) scripts/path_classes.tcl > $(PATH_CLASSES_OUT)/slice_func_$$corner.log 2>&1 || status=1; \
+	done; for name in flat_func_ss flat_func_ff slice_func_ss slice_func_ff; do \
+	  head -1 $(PATH_CLASSES_OUT)/$$name.rpt 2>/dev/null || echo "$$name: no report, see $(PATH_CLASSES_OUT)"; \
+	done; exit $$status
+
+# The script must stop on a missing netlist and leave no report
+path_classes_case:
+	@$(MAKE) --no-print-directory path_classes FLAT_SLICE=build/none PATH_CLASSES_OUT=$(PATH_CLASSES_OUT)_case \
+	  > /dev/null 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'build/none/layout/final.v is missing' $(PATH_CLASSES_OUT)_case/flat_func_ss.log \
+	  && [ ! -e $(PATH_CLASSES_OUT)_case/flat_func_ss.rpt ]; \
+	then echo "PASS path_classes_case: stops without the slice's netlist"; \
+	else echo "FAIL path_classes_case: status $$status, see $(PATH_CLASSES_OUT)_case"; exit 1; fi
 
 # Slice views against the slice netlist on the views' own extraction, port by port, at both corners
 VIEW_CHECK_OUT := $(OUT_ROOT)/view_check
