@@ -447,7 +447,7 @@ clock_skew:
 	  name=$${level}_$${corner}; \
 	  LEVEL=$$level CORNER=$$corner MODE=func DEF=$(OUT_ROOT)/$$level/final/final.def \
 	  SPEF=$(or $(SKEW_SPEF),$(OUT_ROOT)/$$level/final/final.spef) REPORT=$(SKEW_OUT)/$$name.rpt \
-	  SDC_FILE=constraints/$$level$(GRADE_TAG).sdc \
+	  SDC_FILE=constraints/$${level}$(GRADE_TAG).sdc \
 	  $(PNR_RUN) scripts/clock_skew.tcl > $(SKEW_OUT)/$$name.log 2>&1 || status=1; \
 	  sed '/^$$/q' $(SKEW_OUT)/$$name.rpt 2>/dev/null || { echo "$$level $$corner: no report"; grep -m1 Error $(SKEW_OUT)/$$name.log; }; \
 	done; done; exit $$status
@@ -471,7 +471,7 @@ handoff:
 	$(MAKE) top
 	$(MAKE) LEVEL=cavern top_views
 	@for level in rf_slice cavern; do \
-	  dir=$(HANDOFF)/$$level$(GRADE_TAG); build=$(OUT_ROOT)/$$level; views=$$build/views; mkdir -p $$dir; \
+	  dir=$(HANDOFF)/$${level}$(GRADE_TAG); build=$(OUT_ROOT)/$$level; views=$$build/views; mkdir -p $$dir; \
 	  cp $$build/final/final.odb $$dir/$$level.odb; \
 	  cp $$build/final/final.def $$dir/$$level.def; \
 	  cp $$build/final/final.gds $$dir/$$level.gds; \
@@ -480,7 +480,7 @@ handoff:
 	  cp $$views/$$level.lef $$views/$${level}_ss.lib $$views/$${level}_tt.lib $$views/$${level}_ff.lib $$dir/; \
 	  cp $$views/$${level}_ss.latency $$views/$${level}_tt.latency $$views/$${level}_ff.latency $$dir/; \
 	  for mode in func shift; do \
-	    LEVEL=$$level THREADS=$(THREADS) MODE=$$mode SDC=constraints/$$level$(GRADE_TAG).sdc \
+	    LEVEL=$$level THREADS=$(THREADS) MODE=$$mode SDC=constraints/$${level}$(GRADE_TAG).sdc \
 	    IN_DB=$$build/final/final.odb OUT=$$dir/$${level}_$$mode.sdc $(PNR_RUN) scripts/mode_sdc.tcl \
 	      > $$build/mode_sdc_$$mode.log 2>&1 || { tail -20 $$build/mode_sdc_$$mode.log; exit 1; }; \
 	  done; \

@@ -148,6 +148,15 @@ foreach iterm $local_pins {
 }
 
 # Branch to each group, repeated every trunk_segment microns along the spine
+# Fed from the root, every branch starts with a repeater beside the root buffer on the clock pin's
+# net, and the H-tree keeps its nodes to itself. Fed from the nearest node, the branches load the
+# west node alone and the west slices come later than the east ones.
+if {![info exists clock_branch_feed]} {
+  set clock_branch_feed nearest
+}
+if {$clock_branch_feed ni {nearest root}} {
+  error "clock_trunk: clock_branch_feed is $clock_branch_feed, not nearest or root"
+}
 set group_roots [dict create]
 dict for {group iterms} $groups {
   set sum_x 0.0
@@ -159,7 +168,12 @@ dict for {group iterms} $groups {
   }
   set x [expr {$sum_x / [llength $iterms]}]
   set y [expr {$sum_y / [llength $iterms]}]
-  if {$group eq "head"} {
+  set first 1
+  if {$clock_branch_feed eq "root"} {
+    set from [lindex $node_nets 0 0]
+    set feed $clock_net
+    set first 0
+  } elseif {$group eq "head"} {
     # From the H-tree node nearest to the head's registers
     set from 1e9
     foreach node $node_nets {
@@ -175,7 +189,7 @@ dict for {group iterms} $groups {
     set from $column
   }
   set steps [expr {int(ceil(abs($x - $from) / $trunk_segment))}]
-  for {set step 1} {$step < $steps} {incr step} {
+  for {set step $first} {$step < $steps} {incr step} {
     set feed [trunk_buffer clock_${group}_repeater_$step [expr {$from + ($x - $from) * $step / $steps}] $spine_y $feed]
   }
   set net [trunk_buffer clock_${group}_local $x $y $feed]
@@ -217,10 +231,44 @@ while {[llength $queue] > 0} {
     }
   }
 }
-if {[llength $gated_nets] > 0} {
-  clock_tree_synthesis -clk_nets $gated_nets -max_skew $cts_max_skew -apply_ndr none
+
+# With a buffer list, both calls build from it and the gated trees, gates included, are held
+# while the group trees are built. Left free, the second call resizes them to the fastest
+# buffers, which gain less from SS to FF than the ones it pads the ungated registers with, so
+# the gated registers come late at FF.
+set tree_args {}
+if {[info exists clock_tree_buffers]} {
+  set tree_args [list -buf_list $clock_tree_buffers]
 }
-clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] -max_skew $cts_max_skew -apply_ndr none
+if {[llength $gated_nets] > 0} {
+  clock_tree_synthesis -clk_nets $gated_nets -max_skew $cts_max_skew -apply_ndr none {*}$tree_args
+}
+set held {}
+if {[info exists clock_tree_buffers]} {
+  foreach name $gated_nets {
+    lappend held [[[$block findNet $name] getFirstOutput] getInst]
+  }
+  set queue [lmap name $gated_nets {$block findNet $name}]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend held $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend held $inst
+        lappend queue [[output_of $inst] getNet]
+      }
+    }
+  }
+  foreach object $held {
+    set_dont_touch [$object getName]
+  }
+}
+clock_tree_synthesis -clk_nets [lmap net $roots {$net getName}] -max_skew $cts_max_skew -apply_ndr none {*}$tree_args
+foreach object $held {
+  unset_dont_touch [$object getName]
+}
 
 # Branches against the slices
 # Each slice's registers see the slice pin's arrival plus the slice's own mean tree latency. Every
@@ -282,38 +330,173 @@ proc delay_before {inst name count} {
   return $inst
 }
 
+# Adds count delay cells before inst, or takes -count of them away from the front of its chain
+proc delay_change {inst name count} {
+  if {$count > 0} {
+    return [delay_before $inst $name $count]
+  }
+  for {set i 0} {$i < -$count} {incr i} {
+    # insert_buffer hands back the timer's instance, so each cell is looked up in the database.
+    set inst [$::block findInst [$inst getName]]
+    if {[[$inst getMaster] getName] ne $::clock_delay_buffer} {
+      error "clock_trunk: [$inst getName] is no delay cell"
+    }
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    remove_buffers [list [$inst getName]]
+    set inst $next
+  }
+  return $inst
+}
+
 # Where a branch comes later than the slices, every tap gets the same delay first. Every earlier
 # branch is then brought up to the slices.
 estimate_parasitics -placement
 set added [dict create]
 set balance_log {}
-for {set round 0} {$round < 6} {incr round} {
-  set target [slice_mean ss]
-  set means [group_means ss]
-  lappend balance_log [format "round %d: slices %.1f ps, %s" $round $target \
-                         [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set changed 0
-  if {$latest - $target > $clock_delay_step / 2.0} {
-    set count [expr {int(round(($latest - $target) / $clock_delay_step))}]
-    set taps [lmap tap $taps {delay_before $tap clock_tap_delay $count}]
-    dict incr added taps $count
-    set changed 1
-  } else {
-    dict for {group mean} $means {
-      set count [expr {int(round(($target - $mean) / $clock_delay_step))}]
-      if {$count > 0} {
-        dict set group_roots $group [delay_before [dict get $group_roots $group] clock_${group}_delay $count]
-        dict incr added $group $count
-        set changed 1
+if {[info exists clock_balance_steps]} {
+  # Balance at every corner named in clock_balance_steps
+  # A branch takes the count of delay cells whose larger mismatch over the corners is smallest, and
+  # gives cells back when that count drops. The taps move only for branches that come later than
+  # the slices with no cells of their own. Each change teaches its branch what one cell does at
+  # each corner, because the first cell behind a long wire does more than the later ones.
+  set balance_corners [dict keys $clock_balance_steps]
+  set steps [dict create taps $clock_balance_steps]
+  dict for {group inst} $group_roots {
+    dict set steps $group $clock_balance_steps
+  }
+
+  # Change in a group's count of delay cells that makes its larger mismatch smallest
+  proc best_count {group} {
+    set best 0
+    set best_cost 1e9
+    for {set count [expr {-[get_default $::added $group 0]}]} {$count <= 16} {incr count} {
+      set cost 0.0
+      dict for {corner step} [dict get $::steps $group] {
+        set mismatch [expr {[dict get $::means $corner $group] + $count * $step
+                            - [dict get $::targets $corner]}]
+        set cost [expr {max($cost, abs($mismatch))}]
+      }
+      if {$cost < $best_cost - 0.05} {
+        set best $count
+        set best_cost $cost
       }
     }
+    return $best
   }
-  if {!$changed} {
-    break
+
+  for {set round 0} {$round < 8} {incr round} {
+    set targets [dict create]
+    set means [dict create]
+    set parts {}
+    foreach corner $balance_corners {
+      dict set targets $corner [slice_mean $corner]
+      dict set means $corner [group_means $corner]
+      lappend parts [format "%s slices %.1f ps, %s" $corner [dict get $targets $corner] \
+                       [join [lmap {group mean} [dict get $means $corner] {format "%s %.1f" $group $mean}] ", "]]
+    }
+    lappend balance_log "round $round: [join $parts {; }]"
+
+    # Learn each step from the last change
+    if {$round > 0} {
+      dict for {branch change} $last_change {
+        foreach corner $balance_corners {
+          if {$branch eq "taps"} {
+            set moved [expr {[dict get $targets $corner] - [dict get $last_targets $corner]}]
+          } else {
+            set moved [expr {[dict get $means $corner $branch] - [dict get $last_means $corner $branch]}]
+          }
+          if {$moved / $change > 1.0} {
+            dict set steps $branch $corner [expr {$moved / $change}]
+          }
+        }
+      }
+    }
+
+    # Taps against the branches that come later than the slices with no delay cells of their own
+    set late {}
+    dict for {group inst} $group_roots {
+      if {[get_default $added $group 0] > 0} {
+        continue
+      }
+      foreach corner $balance_corners {
+        if {[dict get $means $corner $group] > [dict get $targets $corner] && $group ni $late} {
+          lappend late $group
+        }
+      }
+    }
+    set tap_count 0
+    set tap_cost 1e9
+    for {set count [expr {-[get_default $added taps 0]}]} {$count <= 4} {incr count} {
+      set cost 0.0
+      foreach group $late {
+        dict for {corner step} [dict get $steps taps] {
+          set mismatch [expr {[dict get $means $corner $group] - [dict get $targets $corner] - $count * $step}]
+          set cost [expr {max($cost, abs($mismatch))}]
+        }
+      }
+      # No change wins a tie
+      if {$cost < $tap_cost - 0.05 || ($count == 0 && $cost < $tap_cost + 0.05)} {
+        set tap_count $count
+        set tap_cost $cost
+      }
+    }
+
+    set last_change [dict create]
+    set last_targets $targets
+    set last_means $means
+    if {$tap_count != 0} {
+      set taps [lmap tap $taps {delay_change $tap clock_tap_delay $tap_count}]
+      dict incr added taps $tap_count
+      dict set last_change taps $tap_count
+    } else {
+      dict for {group inst} $group_roots {
+        set count [best_count $group]
+        if {$count != 0} {
+          dict set group_roots $group [delay_change $inst clock_${group}_delay $count]
+          dict incr added $group $count
+          dict set last_change $group $count
+        }
+      }
+    }
+    if {[dict size $last_change] == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
   }
-  detailed_placement
-  estimate_parasitics -placement
+} else {
+  for {set round 0} {$round < 6} {incr round} {
+    set target [slice_mean ss]
+    set means [group_means ss]
+    lappend balance_log [format "round %d: slices %.1f ps, %s" $round $target \
+                           [join [lmap {group mean} $means {format "%s %.1f" $group $mean}] ", "]]
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set changed 0
+    if {$latest - $target > $clock_delay_step / 2.0} {
+      set count [expr {int(round(($latest - $target) / $clock_delay_step))}]
+      set taps [lmap tap $taps {delay_before $tap clock_tap_delay $count}]
+      dict incr added taps $count
+      set changed 1
+    } else {
+      dict for {group mean} $means {
+        set count [expr {int(round(($target - $mean) / $clock_delay_step))}]
+        if {$count > 0} {
+          dict set group_roots $group [delay_before [dict get $group_roots $group] clock_${group}_delay $count]
+          dict incr added $group $count
+          set changed 1
+        }
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
 }
 
 # Later repair keeps its hands off the trunk
