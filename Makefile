@@ -315,6 +315,7 @@ signoff:
 # Sign-off of the 1 GHz grade, both levels from a clean build of the B0 RTL: the flow to GDS, the
 # sign-off command on both grade configurations, the project's own checks at 1.000 ns, and release
 # 1.0 rebuilt and compared with its checksums. Every step runs, and the failures are listed at the end.
+# SIGNOFF_FLAGS and SIGNOFF_RECORD work as for make signoff.
 .PHONY: signoff_1ghz
 
 GRADE_STEPS := \
@@ -332,13 +333,19 @@ GRADE_STEPS := \
   "$(MAKE) GRADE=1ghz LEVEL=cavern reset_sim_place" \
   "$(MAKE) GRADE=1ghz flat_timing" \
   "$(MAKE) GRADE=1ghz clock_skew" \
-  "$(MAKE) GRADE=1ghz slvt_share" \
-  "$(MAKE) release_check"
+  "$(MAKE) GRADE=1ghz slvt_share"
 
+# Release 1.0 is rebuilt beside the grade's steps, since the two share no build folder once the B0
+# RTL copy is made. Its log is build/release_check.log.
 signoff_1ghz:
-	@status=0; failed=""; for step in $(GRADE_STEPS); do \
+	@$(MAKE) b0_rtl
+	@$(MAKE) release_check > build/release_check.log 2>&1 & release=$$!; \
+	status=0; failed=""; for step in $(GRADE_STEPS); do \
 	  echo "== $$step"; eval "$$step" || { status=1; failed="$$failed\n  $$step"; }; \
 	done; \
+	echo "== $(MAKE) release_check, beside the steps above"; \
+	if wait $$release; then tail -1 build/release_check.log; \
+	else tail -20 build/release_check.log; status=1; failed="$$failed\n  $(MAKE) release_check"; fi; \
 	if [ $$status -ne 0 ]; then printf "make signoff_1ghz: failed steps:$$failed\n"; else echo "make signoff_1ghz: every step passed"; fi; \
 	exit $$status
 

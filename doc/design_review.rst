@@ -5,7 +5,8 @@ The plan was reviewed against the statement of work by reviewers who had no part
 with the case that fails, and each fix is now in the plan or in the Cavern-RF interface. No requirement was eased.
 Rows R11 to R18 were found later, while writing the plan and model-checking the ordering rules, and rows R19 to R22
 in a second review of the plan. Rows C1 to C4 come from a review of the layouts after the first sign-off runs, and
-row B1 from the B0 respin.
+row B1 from the B0 respin. Rows D1 to D3 come from a review of release 1.0, and rows G1 and G2 from the 1 GHz
+grade's first runs. The grade changes no RTL, so it has no architecture review of its own.
 
 Bench runs are named by their testbench test. Layout findings are covered by the project's floorplan check
 (scripts/check_floorplan), which runs in CI on every placed level, and by the slice's sign-off ``ir`` item.
@@ -240,3 +241,42 @@ Bench runs are named by their testbench test. Layout findings are covered by the
      - None in the metal-only respin, which may add no cell. Every top group holds one NOR2, so the next stepping
        that adds cells should give the groups two.
      - Spare-cell map of the top, generated after the B0 ECO.
+   * - D1
+     - The top's ECO pads every endpoint to 10 ps of hold beyond the 8 ps uncertainty, so release 1.0's top carries
+       15,118 hold buffers, 5,530 of them from the ECO. Low-threshold cells in the grade would widen the FF window
+       and add more.
+     - moderate
+     - The margin is derived from what the ECO's timing cannot see (0.1 ps against sign-off, 0.9 ps against flat
+       timing), and the grade's ECO keeps 3 ps (plan, section Hold margin of the ECO). Release 1.0 keeps its 10 ps.
+     - Grade top: sign-off hold and flat timing at FF; hold-buffer counts before and after in the plan.
+   * - D2
+     - The top's trunk reaches the west slices about 18 ps after the east ones, and the top has 48 ps of skew at
+       FF, because the gated trees are balanced at SS only.
+     - moderate
+     - In the grade every branch is fed from the root, the gated and free trees take one buffer family, and the
+       branch delays are chosen against both corners (plan, section Clock trees of the grade). Routed FF skew 25.0
+       ps; the routed trunk halves still differ by about 18 ps, which stays open.
+     - ``make GRADE=1ghz clock_skew``, run 26.
+   * - D3
+     - Release 1.0's release runs were made in a clone with no locked limits beside it, so the ``lock`` check read
+       N/A, and the report excerpts quote a folder outside the repository.
+     - minor
+     - The grade's release runs are made where the locked limits are compared, and excerpts keep to lines about the
+       project, with build folders given relative to the repository.
+     - The grade's release run.
+   * - G1
+     - The slice budgets derived from the top's allow the top 45 ps from the die pin to a slice's writeback pins and
+       50 ps from its operand pins to the die pins, but the layouts spend 61 ps and 174 ps (four hold buffers on each
+       operand output), so the two levels' budgets do not add up at those ports.
+     - minor
+     - None in the budgets, which follow the 900 MHz derivation. The slice meets its budgets with room, and flat
+       timing of both levels times these paths whole.
+     - ``make flat_timing`` of the grade; run 24.
+   * - G2
+     - The slice's tree step hangs each register-file macro on a leaf buffer beside the nearest register leaf. In
+       the grade's first slice two macros landed beside leaves behind a reuse-latch clock gate, so their clocks
+       stopped with the gate; sign-off's equivalence check failed on their clock pins.
+     - serious
+     - Only leaves that trace back to the clock pin through no clock gate may feed a macro. Release 1.0's slice,
+       whose macros all had free leaves, rebuilds byte for byte.
+     - Sign-off ``equiv`` of the grade's slice, run 25.

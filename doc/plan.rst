@@ -734,6 +734,200 @@ inputs saw 0.41 ns of slew at SS against 0.32 ns (run 12). Both changes are scri
 A0's routed database, proved equivalent to the B0 RTL (a patch in eco/) and signed off again. A0 and B0 give the
 same values at every port except with ``FORCE_SINGLE`` set.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is stepping B0 implemented again for a 1.000 ns ``clk``: the same RTL (the frozen RTL with the B0
+patch), outline, floorplan, macros, grid and pins, and every target of release 1.0 but the clock and the port
+budgets. It is built by the same flow with ``GRADE=1ghz``, which takes the grade's constraints
+(``constraints/*_1ghz.sdc``) and reads the grade's settings (``flow/levels/*_1ghz.tcl``) over the 900 MHz ones, in a
+build folder of its own. Nothing in the RTL changes for the grade. Release 1.0 keeps its defaults and rebuilds byte
+for byte, which ``make release_check`` shows against the committed checksums of its hand-off views.
+
+Clocks and budgets
+^^^^^^^^^^^^^^^^^^
+
+``clk`` runs at 1.000 ns in ``func``. Scan shift and ``ring_clk`` stay at 10 ns, and since 10 ns is now a whole number
+of core periods the grade's constraints give both clocks exactly 10 ns. The core's neighbours run on the same clock,
+so each core port budget keeps its share of the period, 0.9 of the 900 MHz figure.
+
+.. list-table:: Top budgets in ``func``, from the mean arrival at the registers
+   :header-rows: 1
+
+   * - ports
+     - 900 MHz
+     - 1 GHz
+   * - ``dec_valid``, ``dec_op``, ``scan_in`` (input)
+     - 500 ps
+     - 450 ps
+   * - ``sbr_*``, ``dsp_stall``, ``wb_*`` (input)
+     - 555 ps
+     - 500 ps
+   * - ``dec_ready``, ``dec_free``, ``iss_*``, ``opd_data``, ``scan_out`` (output)
+     - 610 ps
+     - 549 ps
+   * - ring ports, and every port in ``shift``
+     - 4 ns
+     - 4 ns
+
+The slice's budgets are derived from the top's as for 900 MHz: the writeback and operand budgets move by the top's
+port buffer and wire (45 ps in, 50 ps out), the bundle keeps the 650 ps granted to the top, and the status and scan
+outputs leave the slice the same 281 ps as before.
+
+.. list-table:: Slice budgets in ``func``
+   :header-rows: 1
+
+   * - slice port
+     - 900 MHz
+     - 1 GHz
+     - left inside the slice at 1 GHz
+   * - ``wb_*`` (input)
+     - 600 ps
+     - 545 ps
+     - 425 ps
+   * - ``opd_data`` (output)
+     - 660 ps
+     - 599 ps
+     - 371 ps
+   * - ``bnd_*``, ``rst_n``, ``stat_clear``, ``scan_in``, ``scan_en`` (input)
+     - 650 ps
+     - 650 ps
+     - 320 ps
+   * - ``stat_collision``, ``scan_out`` (output)
+     - 800 ps
+     - 689 ps
+     - 281 ps
+
+The release layouts deliver the bundle to the farthest slice 624 ps after the mean arrival at SS, and the slice's
+bundle inputs need about 210 ps, so 650 ps still divides the cycle with room on both sides. The allowances for the
+top's side of the writeback and operand ports are estimates, and the release layouts spend more than they allow:
+61 ps from the die pin to the slice's writeback pins, and 174 ps from the slice's operand pins to the die pins, where
+four hold buffers stand on each operand output (run 24). The slice meets its budgets with room (run 25), so the flat
+timing of both levels, which times these paths whole, is the check of the boundary (``make flat_timing``).
+
+Timing before closure
+^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0's B0 layouts timed at 1.000 ns (run 24) miss only in the scheduler: flat at SS the worst setup is
+-75.2 ps, all 246 failing endpoints are in the spine head, 236 of them in the select loop (``age_q`` and ``ready_q``
+to ``buf_hit``) and 10 at ``ready_q`` from the input queue. The issue broadcast (+139 ps), the slice inputs (+22.6 ps)
+and outputs (+60.3 ps), the crossbar and operand registers (+58.6 ps) and the macro paths (+158.7 ps, an estimate on
+the macro's typical view) all pass, and hold passes everywhere. The worst path carries 28 cells and 920 ps of cell
+delay against 13 ps of wire, so it is a logic-depth path, not a placement one. Of its 75 ps, 61 ps are the 5%
+derates, and its cells are already 43% SLVT. A clock moved for useful skew only moves the miss around the loop,
+because the paths launched by the failing ``buf_hit`` registers miss too.
+
+Closure
+^^^^^^^
+
+The grade takes the cheapest lever that the paths call for: synthesis and the flow's setup repair at 1.000 ns, which
+may swap cells on the select loop's cone to SLVT within the specification's 35%. No RTL change was needed, and none
+was made. With the grade's constraints, synthesis and repair alone brought the top to +30.5 ps in the flow's own
+timing after routing, against +22.3 ps for release 1.0 at 1.111 ns, and the slice to +65.6 ps.
+
+Clock trees of the grade
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0's top tree was balanced at SS only, and at FF it had 48 ps of skew. Its latest registers were the
+head's gated registers, 32 ps after the slices' registers at FF against 21 ps at SS, and its earliest the spine
+registers of the east columns. Two causes stood behind that. The head's branch and both column branches hung on the
+west H-tree node, which then drove about 520 um of wire against 170 um for the east node, so the west slice pins came
+18 ps later at SS and 11 ps later at FF. The tree builder's second call, for the group trees, also resized the
+gated trees that its first call had built, to the fastest gates and buffers, which gain less from SS to FF (1.50)
+than the buffers that pad the ungated registers (1.72), so the gated registers fell behind at FF.
+
+The grade's settings change four things, each from those measurements. Every branch starts beside the root buffer
+on the clock pin's net, so the H-tree nodes drive only the H-tree. Both tree-builder calls take one buffer family,
+and the gated trees are held while the group trees are built. The trunk and the delay cells are SLVT, since the
+head's branch is the longest way to any register and sets the insertion delay. The balancing step now weighs both
+corners: each branch takes the number of delay cells that makes the larger of its SS and FF mismatches smallest,
+with the step of a delay cell measured at each corner (about 15 ps at SS and 9 ps at FF for a BUFx2 SLVT in a
+chain, a ratio close to the trunk's).
+
+.. list-table:: Top clock ``clk`` on the routed layouts (``make clock_skew``, late arrival at the registers)
+   :header-rows: 1
+
+   * - layout
+     - mean, SS
+     - mean, FF
+     - skew, SS
+     - skew, FF
+     - window, SS and FF
+   * - release 1.0 (run 23)
+     - 427.3 ps
+     - 268.5 ps
+     - 33.4 ps
+     - 48.0 ps
+     - 43 ps, 27 ps
+   * - grade, release tree (run 26, second layout)
+     - 377.4 ps
+     - 235.6 ps
+     - 25.1 ps
+     - 36.8 ps
+     - 38 ps, 24 ps
+   * - grade, both corners balanced (run 26)
+     - 356.3 ps
+     - 232.5 ps
+     - 15.1 ps
+     - 25.0 ps
+     - 36 ps, 23 ps
+
+At the tree stage the west and east slice pins now arrive within 0.4 ps of each other at both corners, and the
+branches meet the slices' registers within 9 ps at SS and 7 ps at FF. After routing, though, the west half of the
+trunk is again about 18 ps later at SS and 17 ps at FF. The router lays the trunk's wide wires through the crowded
+spine with many jogs and vias, which the tree stage's estimate cannot see. Routing the trunk before the other nets
+is the next step, and until then the routed skew is the figure that counts. The ring clock is built by the same call
+with the SLVT family, and its FF skew rose from 4.4 to 19.6 ps, which hold repair covers.
+
+Hold margin of the ECO
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.0's top ECO added hold buffers until every endpoint had 10 ps of hold slack beyond the 8 ps uncertainty,
+and 5,530 of the top's 15,118 hold buffers came from it. The hold that sign-off reads already carries the 5% derates
+on the clock paths, so the window that the tree leaves (a tenth of the insertion, 36 ps at SS and 23 ps at FF in the
+grade) is timed in full by both the ECO and sign-off. The ECO's margin only has to cover what its own timing cannot
+see: the difference between its timing and sign-off's, 0.1 ps at FF on the release layouts, and the difference
+between the top's timing on the slice views and flat timing, 0.9 ps (release flat timing, +12.4 ps against the top's
++13.3 ps), with the views within 0.25 ps of the slice netlist (``make view_check``). The grade's ECO keeps 3 ps, about
+three times what was measured.
+
+.. list-table:: Hold buffers of the top (cells named by the hold repair, in each stage's DEF)
+   :header-rows: 1
+
+   * - layout
+     - tree stage
+     - after global route
+     - ECO adds
+     - all hold buffers
+     - top cells
+   * - release 1.0, ECO at 10 ps
+     - 642
+     - 9,588
+     - 5,530
+     - 15,118
+     - 52,841
+   * - grade, release tree, ECO at 3 ps (run 26, second layout)
+     - not kept
+     - not kept
+     - 2,128
+     - 5,701
+     - 43,925
+   * - grade, balanced tree, ECO at 10 ps (trial on the same routed database)
+     - 350
+     - 910
+     - 2,308
+     - 3,218
+     - 41,829
+   * - grade, balanced tree, ECO at 3 ps (run 26)
+     - 350
+     - 910
+     - 760
+     - 1,670
+     - 40,281
+
+The balanced tree removed most of the hold buffers, because the hold repair after global routing no longer has
+to cover a late gated tree at FF, and the smaller margin took another 1,548 from the ECO.
+
 Model checking
 --------------
 

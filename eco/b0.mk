@@ -7,11 +7,12 @@ A0_SOURCES := $(sort $(wildcard rtl/*.sv rtl/*/*.sv))
 .PHONY: b0_rtl
 
 # The copy is made again only when the patch or the frozen RTL changes. Fuzz is off, so a patch that
-# no longer matches the RTL line for line fails here.
+# no longer matches the RTL line for line fails here. Each make writes its own scratch hash, because
+# the grade's sign-off runs two makes that both check this copy.
 $(B0_DIR)/rtl.sha256: eco/b0.patch $(A0_SOURCES) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 $(B0_RTL)/patched: $(B0_DIR)/rtl.sha256
 	@echo "== b0 rtl"
