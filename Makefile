@@ -241,7 +241,20 @@ scan_sim: $(BUILD)/place/place.odb
 # 1.0 and for the 1 GHz grade.
 CI_OUT := build/ci
 
+.PHONY: ci_release ci_grade
+
+# The grade's part shares no build folder with release 1.0's once the B0 RTL copy is made, so it runs
+# beside it and its log follows at the end.
 ci:
+	@mkdir -p $(CI_OUT)
+	$(MAKE) b0_rtl
+	@$(MAKE) ci_grade > $(CI_OUT)/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) ci_release; status=$$?; \
+	wait $$grade || status=1; \
+	echo "== make ci_grade, beside the steps above"; cat $(CI_OUT)/grade.log; \
+	exit $$status
+
+ci_release:
 	signoff run signoff/rf_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_rf_slice
 	signoff run signoff/cavern.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_cavern
 	$(MAKE) LEVEL=rf_slice place
@@ -256,6 +269,8 @@ ci:
 	signoff run signoff/cavern.toml --early build/cavern/synth/synth.v --out $(CI_OUT)/early_cavern
 	$(MAKE) slvt_share_case
 	$(MAKE) release_sums_case
+
+ci_grade:
 	$(MAKE) GRADE=1ghz LEVEL=rf_slice place
 	signoff run signoff/cavern_1ghz.toml --only design,bench --out $(CI_OUT)/function_cavern_1ghz
 	signoff run signoff/rf_slice_1ghz.toml --early build/1ghz/rf_slice/place/place.def --out $(CI_OUT)/early_rf_slice_1ghz
