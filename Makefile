@@ -211,7 +211,8 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 $(BUILD)/place/place.def: $(BUILD)/place/place.odb
 $(BUILD)/final/final.def: $(BUILD)/final/final.odb
 
-# Small copies of the layout pictures for the documents, placed and routed, of both levels
+# Small copies of the layout pictures for the documents, placed and routed, of both levels, and the
+# routed top of the 1 GHz grade
 .PHONY: doc_images
 
 doc_images:
@@ -221,6 +222,8 @@ doc_images:
 	convert build/rf_slice/final/final.png -resize 600x -colors 64 doc/images/rf_slice_final.png
 	convert build/cavern/place/place.png -resize 900x -colors 64 doc/images/cavern_placed.png
 	convert build/cavern/final/final.png -resize 900x -colors 64 doc/images/cavern_final.png
+	$(MAKE) GRADE=1ghz LEVEL=cavern picture
+	convert build/1ghz/cavern/final/final.png -resize 900x -colors 64 doc/images/cavern_1ghz_final.png
 
 # Project checks
 .PHONY: check_floorplan floorplan_cases scan_sim ci

@@ -53,6 +53,12 @@ puts $out [format "scan swap %.1f um2, port buffers %.1f um2, repair allowance %
              $scan_area $port_area [expr {100 * $repair_growth}] [expr {100 * $tap_share}]]
 puts $out [format "core %.1f um2 at %.0f%% -> die %.3f x %.3f um" $core_area \
              [expr {100 * $target_utilization}] $die_width $die_height]
+
+# A frozen outline wins over the one that the area asks for, which is still reported.
+if {[info exists slice_outline]} {
+  lassign $slice_outline die_width die_height
+  puts $out [format "outline frozen at %.3f x %.3f um" $die_width $die_height]
+}
 close $out
 puts "outline $die_width x $die_height um"
 
