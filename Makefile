@@ -337,7 +337,6 @@ signoff:
 .PHONY: signoff_1ghz
 
 GRADE_STEPS := \
-  "$(MAKE) GRADE=1ghz slice" \
   "$(call signoff_run,rf_slice_1ghz)" \
   "$(MAKE) GRADE=1ghz LEVEL=rf_slice check_floorplan" \
   "$(MAKE) GRADE=1ghz LEVEL=rf_slice scan_sim" \
@@ -353,12 +352,21 @@ GRADE_STEPS := \
   "$(MAKE) GRADE=1ghz clock_skew" \
   "$(MAKE) GRADE=1ghz slvt_share"
 
-# Release 1.0 is rebuilt beside the grade's steps, since the two share no build folder once the B0
-# RTL copy is made. Its log is build/release_check.log.
+# The grade's sign-off compares its outline and pins with release 1.0's B0 layouts, so those are built
+# first, beside the grade's slice. Release 1.0's hand-off views and their comparison with the committed
+# checksums then run beside the other steps, since the two share no build folder once the B0 RTL copy
+# is made. Their logs are build/release_layouts.log and build/release_check.log.
 signoff_1ghz:
 	@$(MAKE) b0_rtl
-	@$(MAKE) release_check > build/release_check.log 2>&1 & release=$$!; \
-	status=0; failed=""; for step in $(GRADE_STEPS); do \
+	@status=0; failed=""; \
+	$(MAKE) b0 > build/release_layouts.log 2>&1 & layouts=$$!; \
+	echo "== $(MAKE) GRADE=1ghz slice"; \
+	$(MAKE) GRADE=1ghz slice || { status=1; failed="$$failed\n  $(MAKE) GRADE=1ghz slice"; }; \
+	echo "== $(MAKE) b0, beside the step above"; \
+	if wait $$layouts; then tail -1 build/release_layouts.log; \
+	else tail -20 build/release_layouts.log; status=1; failed="$$failed\n  $(MAKE) b0"; fi; \
+	$(MAKE) release_check > build/release_check.log 2>&1 & release=$$!; \
+	for step in $(GRADE_STEPS); do \
 	  echo "== $$step"; eval "$$step" || { status=1; failed="$$failed\n  $$step"; }; \
 	done; \
 	echo "== $(MAKE) release_check, beside the steps above"; \

@@ -45,18 +45,18 @@ rf_slice,timed_endpoints,15024
 rf_slice,wire_length_um,199866
 rf_slice_1ghz,bench_cycles,4647
 rf_slice_1ghz,bench_dual_issue_pct,100
-rf_slice_1ghz,cell_area_um2,2529.15
-rf_slice_1ghz,core_area_um2,9768.83
-rf_slice_1ghz,die_area_um2,10245.7
+rf_slice_1ghz,cell_area_um2,2518.23
+rf_slice_1ghz,core_area_um2,9795.89
+rf_slice_1ghz,die_area_um2,10273.7
 rf_slice_1ghz,excepted_endpoints,0
 rf_slice_1ghz,exceptions,2
-rf_slice_1ghz,hold_slack_ns,0.006658
+rf_slice_1ghz,hold_slack_ns,0.003186
 rf_slice_1ghz,period_ns,1
-rf_slice_1ghz,power_mw,73.3586
-rf_slice_1ghz,setup_slack_ns,0.076032
+rf_slice_1ghz,power_mw,73.3746
+rf_slice_1ghz,setup_slack_ns,0.113676
 rf_slice_1ghz,synth_cells,11981
 rf_slice_1ghz,timed_endpoints,15024
-rf_slice_1ghz,wire_length_um,195741
+rf_slice_1ghz,wire_length_um,195969
 rf_slice_b0,bench_cycles,4487
 rf_slice_b0,bench_dual_issue_pct,100
 rf_slice_b0,cell_area_um2,2527.41

@@ -85,3 +85,10 @@ scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
 reason = "the ring reset pin clears only the two-flop reset synchronizer on ring_clk, which releases on the second rising edge"
+
+# Outline and pins as in release 1.0, so that a chip takes either grade into the same floorplan
+
+[frozen]
+start = "build/b0/cavern/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is built anew from the B0 RTL, but keeps release 1.0's die, core, ports and pin shapes"

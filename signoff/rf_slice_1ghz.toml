@@ -64,3 +64,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the three chains are stitched after global placement"
+
+# Outline and pins as in release 1.0, so that a chip takes either grade into the same floorplan
+
+[frozen]
+start = "build/b0/rf_slice/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is built anew from the B0 RTL, but keeps release 1.0's die, core, ports and pin shapes"
