@@ -744,6 +744,12 @@ budgets. It is built by the same flow with ``GRADE=1ghz``, which takes the grade
 build folder of its own. Nothing in the RTL changes for the grade. Release 1.0 keeps its defaults and rebuilds byte
 for byte, which ``make release_check`` shows against the committed checksums of its hand-off views.
 
+The grade's synthesized slice is slightly smaller, and the slice's outline rule (48% of the core) would make it one
+width step narrower, 158.112 um, and the die 721.440 um wide. The grade's settings therefore freeze the slice at
+release 1.0's 158.544 x 64.800 um, so that the top keeps its 723.168 x 149.040 um die, and the grade's sign-off holds
+outline, ports and pin shapes of both levels to release 1.0's B0 layouts. The slice's utilization at placement is
+then 48.0%.
+
 Clocks and budgets
 ^^^^^^^^^^^^^^^^^^
 
@@ -822,8 +828,10 @@ Closure
 
 The grade takes the cheapest lever that the paths call for: synthesis and the flow's setup repair at 1.000 ns, which
 may swap cells on the select loop's cone to SLVT within the specification's 35%. No RTL change was needed, and none
-was made. With the grade's constraints, synthesis and repair alone brought the top to +30.5 ps in the flow's own
-timing after routing, against +22.3 ps for release 1.0 at 1.111 ns, and the slice to +65.6 ps.
+was made. With the grade's constraints, synthesis and repair alone brought the top to between +25.6 and +32.9 ps in
+the flow's own timing after routing on the four layouts of run 26, against +22.3 ps for release 1.0 at 1.111 ns,
+and the slice to +85.6 ps. The top's cells are 12.1% SLVT and the slice's 3.4%, within the specification's 35%,
+and the SLVT cells carry 90% and 83% of the standard cells' leakage (``make slvt_share``).
 
 Clock trees of the grade
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -865,19 +873,27 @@ chain, a ratio close to the trunk's).
      - 25.1 ps
      - 36.8 ps
      - 38 ps, 24 ps
-   * - grade, both corners balanced (run 26)
+   * - grade, both corners balanced (run 26, third layout)
      - 356.3 ps
      - 232.5 ps
      - 15.1 ps
      - 25.0 ps
      - 36 ps, 23 ps
+   * - grade, both corners balanced, release outline (run 26, fourth layout, signed off in run 27)
+     - 376.2 ps
+     - 243.3 ps
+     - 32.0 ps
+     - 30.9 ps
+     - 38 ps, 24 ps
 
-At the tree stage the west and east slice pins now arrive within 0.4 ps of each other at both corners, and the
-branches meet the slices' registers within 9 ps at SS and 7 ps at FF. After routing, though, the west half of the
-trunk is again about 18 ps later at SS and 17 ps at FF. The router lays the trunk's wide wires through the crowded
-spine with many jogs and vias, which the tree stage's estimate cannot see. Routing the trunk before the other nets
-is the next step, and until then the routed skew is the figure that counts. The ring clock is built by the same call
-with the SLVT family, and its FF skew rose from 4.4 to 19.6 ps, which hold repair covers.
+At the tree stage the west and east slice pins arrive within 0.4 ps of each other at both corners, and the branches
+meet the slices' registers within 9 ps at SS and 7 ps at FF. After routing, though, the west half of the trunk is
+again about 18 ps later, and the routed skew moves from layout to layout: 25.0 ps at FF on the third layout and
+30.9 ps on the fourth, whose tree stage was as well balanced. The router lays the trunk's wide wires through the
+crowded spine with many jogs and vias, which the tree stage's estimate cannot see. The FF skew is therefore down
+from 48.0 ps to between 25 and 31 ps, and the SS skew is not reliably below release 1.0's. Routing the trunk before
+the other nets is the next step. The ring clock is built by the same call with the SLVT family, and its FF skew rose
+from 4.4 to about 20 ps, which hold repair covers.
 
 Hold margin of the ECO
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -912,18 +928,24 @@ three times what was measured.
      - 2,128
      - 5,701
      - 43,925
-   * - grade, balanced tree, ECO at 10 ps (trial on the same routed database)
+   * - grade, balanced tree, ECO at 10 ps (trial on the third layout's routed database)
      - 350
      - 910
      - 2,308
      - 3,218
      - 41,829
-   * - grade, balanced tree, ECO at 3 ps (run 26)
+   * - grade, balanced tree, ECO at 3 ps (run 26, third layout)
      - 350
      - 910
      - 760
      - 1,670
      - 40,281
+   * - grade, balanced tree, ECO at 3 ps, release outline (run 26, fourth layout)
+     - 372
+     - 810
+     - 417
+     - 1,227
+     - 39,426
 
 The balanced tree removed most of the hold buffers, because the hold repair after global routing no longer has
 to cover a late gated tree at FF, and the smaller margin took another 1,548 from the ECO.

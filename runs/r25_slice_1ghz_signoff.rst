@@ -31,7 +31,7 @@ Sign-off of the slice
 ---------------------
 
 The rebuilt slice (commit ``7ec896d``) was judged by one whole ``signoff run signoff/rf_slice_1ghz.toml --record -j
-4``, 35 minutes, and its figures are in ``runs/signoff.csv``:
+4``, 35 minutes:
 
 .. code-block:: text
 
@@ -45,41 +45,65 @@ The rebuilt slice (commit ``7ec896d``) was judged by one whole ``signoff run sig
    PASS  power        73.36 mW on the run test=workload,seed=1,stepping=b0, mode func, corner TT
    SIGNOFF PASS rf_slice_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Outline
+-------
+
+That slice was 158.112 um wide, one width step narrower than release 1.0's 158.544 um, because its synthesized area
+is slightly smaller and the flow sizes the core from it. Its goal on die area passed, but the top built on it came
+out 721.440 um wide, which ``make GRADE=1ghz power_sources_check`` caught, since the bump points no longer matched
+the grid. The grade must keep release 1.0's outline, so the grade's settings now freeze the slice at 158.544 x
+64.800 um (commit ``4d5bb91``), and both grade configurations hold outline, ports and pin shapes to release 1.0's B0
+layouts through sign-off's ``[frozen]`` check (commit ``2dbf2a6``). The slice of run 25 was dropped.
+
+The slice on the frozen outline was judged again by ``signoff run signoff/rf_slice_1ghz.toml --record -j 6``: SIGNOFF
+PASS, 29 checks (``frozen`` 4 of 4 among them), setup +113.7 ps, hold +3.2 ps, and these figures were recorded.
+While it ran, a second run of the same configuration wrote into the same output folder for about eleven minutes: a
+``make -n signoff_1ghz`` meant to list the steps executed the recipe, because its lines call make. Both read the same
+layout, but the verdict was not taken as clean, and the slice was judged again in run 27 from a clean checkout.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 B0 slice, 1.111 ns (run 23)
-     - grade slice, 1.000 ns (run 25)
+     - grade slice, 158.112 um (first sign-off)
+     - grade slice, release outline (second sign-off)
    * - setup at SS
      - +70.2 ps
      - +76.0 ps
+     - +113.7 ps
    * - hold at FF
      - +8.4 ps
      - +6.7 ps
-   * - drop, VDD and VSS
-     - 0.70%, 0.64%
-     - 0.68%, 0.66%
+     - +3.2 ps
+   * - drop, VDD
+     - 0.70%
+     - 0.68%
+     - see run 27
    * - power on the workload at TT
      - 68.6 mW
+     - 73.4 mW
      - 73.4 mW
    * - cells, routed (fillers and taps aside)
      - 16,587
      - 16,427
+     - see run 27
    * - SLVT share and its leakage at TT (``make slvt_share``)
      - 0.2%, 1.5 of 4.4 uW
      - 3.4%, 14.6 of 17.6 uW
+     - see run 27
    * - mean register arrival from the clock pin, SS and FF (``make clock_skew``)
      - 201 ps, 114 ps
      - 200 ps, 110 ps
+     - 206 ps, 112 ps
 
 The worst setup path is the scan output, whose 689 ps budget leaves the slice 281 ps, and the worst hold path a
-bundle input. The leakage figures are the kit's state-averaged cell leakage at TT for the standard cells alone; the
-sign-off power adds the macros. The five surviving mutants are those of release 1.0's B0 slice: four hold the stall
-term of a latch enable at a constant, which no port shows, and one inverts a bit of ``operand_load_a``'s reset value,
-which the first load overwrites. The testbench is held by the specification in this job, so they stay listed.
+bundle input, which at the top comes from the issue register across the spine. The leakage figures are the kit's
+state-averaged cell leakage at TT for the standard cells alone; the sign-off power adds the macros. The five
+surviving mutants are those of release 1.0's B0 slice: four hold the stall term of a latch enable at a constant,
+which no port shows, and one inverts a bit of ``operand_load_a``'s reset value, which the first load overwrites.
+The testbench is held by the specification in this job, so they stay listed.
 
-The project's checks on this slice pass: floorplan and scan (utilization 48.0%, spares 1.87% with a reach of
-21.6 um, SLVT 2.4% placed), scan shift through its 3 chains, the four-state reset simulation, and the view check
-(views within 0.56 ps of the netlist at SS and FF). The report lines are in
-``runs/reports/rf_slice_1ghz_record_run25.txt``.
+The project's checks on the first sign-off's slice passed: floorplan and scan, scan shift through its 3 chains, the
+four-state reset simulation, and the view check (views within 0.56 ps of the netlist at SS and FF). The report
+lines of the first sign-off are in ``runs/reports/rf_slice_1ghz_record_run25.txt``.

@@ -384,3 +384,69 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 5,995
      - :doc:`r23_make_signoff_release`
+   * - 24
+     - ``2f41175``
+     - cavern B0 (release 1.0) at 1.000 ns
+     - flat timing of the release layouts by path class
+     - -75.2
+     - -10,001
+     - +12.4
+     -
+     -
+     - 5,995
+     - :doc:`r24_release_at_1ghz`
+   * - 25
+     - ``7ec896d``
+     - rf_slice 1 GHz
+     - sign-off, 158.112 um outline (dropped)
+     - +76.0
+     - 0
+     - +6.7
+     -
+     - 0
+     - 2,529
+     - :doc:`r25_slice_1ghz_signoff`
+   * - 25
+     - ``2dbf2a6``
+     - rf_slice 1 GHz
+     - sign-off, release outline
+     - +113.7
+     - 0
+     - +3.2
+     -
+     - 0
+     - 2,518
+     - :doc:`r25_slice_1ghz_signoff`
+   * - 26
+     - ``7ec896d``
+     - cavern 1 GHz
+     - route, second layout (release tree); sign-off slack only
+     - +45.5
+     - 0
+     - +7.9
+     -
+     - 0
+     - 5,305
+     - :doc:`r26_top_1ghz`
+   * - 26
+     - ``4b5b741``
+     - cavern 1 GHz
+     - route, third layout (balanced tree)
+     - +32.9
+     - 0
+     - +8.0
+     -
+     - 0
+     - 4,984
+     - :doc:`r26_top_1ghz`
+   * - 26
+     - ``4d5bb91``
+     - cavern 1 GHz
+     - route, fourth layout (release outline)
+     - +25.6
+     - 0
+     - +7.1
+     -
+     - 0
+     - 4,884
+     - :doc:`r26_top_1ghz`
