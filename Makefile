@@ -294,7 +294,10 @@ SIGNOFF_RECORD ?=
 signoff_run = signoff run signoff/$(1).toml $(if $(filter $(1),$(SIGNOFF_RECORD)),--record,$(SIGNOFF_FLAGS))
 
 power_sources_check:
-	@tclsh signoff/power_sources.tcl $(OUT_ROOT)/cavern/pdn/pdn.def | cmp -s - signoff/cavern_power.toml \
+	@mkdir -p $(OUT_ROOT)/power_sources
+	@tclsh signoff/power_sources.tcl $(OUT_ROOT)/cavern/pdn/pdn.def | grep -v 'Written by' \
+	  > $(OUT_ROOT)/power_sources/points.toml
+	@grep -v 'Written by' signoff/cavern_power.toml | cmp -s - $(OUT_ROOT)/power_sources/points.toml \
 	  || { echo "signoff/cavern_power.toml does not match the grid: run signoff/power_sources.tcl"; exit 1; }
 
 SIGNOFF_STEPS := \
@@ -363,14 +366,14 @@ signoff_1ghz:
 	echo "== $(MAKE) GRADE=1ghz slice"; \
 	$(MAKE) GRADE=1ghz slice || { status=1; failed="$$failed\n  $(MAKE) GRADE=1ghz slice"; }; \
 	echo "== $(MAKE) b0, beside the step above"; \
-	if wait $$layouts; then tail -1 build/release_layouts.log; \
+	if wait $$layouts; then echo "release 1.0's layouts built"; \
 	else tail -20 build/release_layouts.log; status=1; failed="$$failed\n  $(MAKE) b0"; fi; \
 	$(MAKE) release_check > build/release_check.log 2>&1 & release=$$!; \
 	for step in $(GRADE_STEPS); do \
 	  echo "== $$step"; eval "$$step" || { status=1; failed="$$failed\n  $$step"; }; \
 	done; \
 	echo "== $(MAKE) release_check, beside the steps above"; \
-	if wait $$release; then tail -1 build/release_check.log; \
+	if wait $$release; then grep 'release_sums:' build/release_check.log; \
 	else tail -20 build/release_check.log; status=1; failed="$$failed\n  $(MAKE) release_check"; fi; \
 	if [ $$status -ne 0 ]; then printf "make signoff_1ghz: failed steps:$$failed\n"; else echo "make signoff_1ghz: every step passed"; fi; \
 	exit $$status

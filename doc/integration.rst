@@ -412,6 +412,65 @@ macro) in every view, so a chip library must hold either the A0 set or the B0 se
 slice of its own stepping, as the hand-off makes it. Because the pins and the outline are equal, the chip's floorplan
 and routing stay as they are when the stepping changes, and only the views are exchanged.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is stepping B0 built again for a 1.000 ns ``clk`` (plan, section 1 GHz grade). Its function, outline,
+pins, pin order, power pins, bump plan and macros are B0's, so a chip can take either grade into the same floorplan
+and only the views change. Its views come from ``make handoff`` (``build/handoff/LEVEL_1ghz``) with the same files as
+the other sets, and the cell names are the same, so a chip library holds one grade at a time.
+
+.. list-table:: What differs from the 900 MHz B0
+   :header-rows: 1
+
+   * - item
+     - 900 MHz (release 1.0)
+     - 1 GHz grade
+   * - ``clk`` in function mode
+     - 1.111 ns
+     - 1.000 ns
+   * - ``clk`` in shift mode and ``ring_clk``
+     - 10 ns, timed at 9.999 ns
+     - 10 ns, timed at 10 ns
+   * - input budget, ``dec_valid``, ``dec_op``, ``scan_in``
+     - 500 ps
+     - 450 ps
+   * - input budget, ``sbr_*``, ``dsp_stall``, ``wb_*``
+     - 555 ps
+     - 500 ps
+   * - output budget, ``dec_ready``, ``dec_free``, ``iss_*``, ``opd_data``, ``scan_out``
+     - 610 ps
+     - 549 ps
+   * - bound on ``rst_n`` to its synchronizer and ``dec_ready``
+     - 1,111 ps
+     - 1,000 ps
+   * - mean clock arrival at the top's registers from a sharp edge at ``clk``, SS, TT and FF (latency files)
+     - 378.9, 294.6 and 247.0 ps
+     - 316.4, 251.6 and 217.1 ps
+   * - top clock skew at SS and FF (``make clock_skew``)
+     - 33.4 and 48.0 ps
+     - 32.0 and 30.9 ps
+   * - SLVT share of the top's and the slice's cells
+     - 6.3% and 0.2%
+     - 12.1% and 2.2%
+   * - power on the workload at TT
+     - 558.5 mW
+     - 597.0 mW, of which 73.4 mW in each slice
+
+The budgets are the 900 MHz ones scaled to the period and count from the same reference edge, the mean arrival at
+the top's registers. The core's tree must therefore bring ``clk`` to the block's pin 316 ps ahead of the core's own
+registers at SS and 217 ps ahead at FF, about 60 ps and 30 ps less than for release 1.0, because the grade's trunk
+and local trees are shorter. With the SDC's BUFx4 on ``clk``, as sign-off and ``make clock_skew`` take it, the
+top's registers see the clock at 376.2 ps (SS) and 243.3 ps (FF) as late arrivals. Ring ports keep 4 ns, and shift
+mode keeps 4 ns on every port. Drivers and loads are as for 900 MHz.
+
+A core that runs its neighbours at 1 GHz must deliver each input within the budget above after the reference edge
+and capture each output 549 ps before the next. The windows that the derates open at the ports are a tenth of the
+insertion, about 38 ps at SS and 24 ps at FF, which the block's hold repair covers. The top's clock skew is 32.0 ps
+at SS and 30.9 ps at FF, and the west half of its trunk reaches the slices about 16 ps after the east half at SS
+and 15 ps at FF (late arrival at the slice clock pins), against 25 ps and 18 ps in release 1.0 (plan, section Clock
+trees of the grade).
+
 ECO scripts
 -----------
 

@@ -830,8 +830,10 @@ The grade takes the cheapest lever that the paths call for: synthesis and the fl
 may swap cells on the select loop's cone to SLVT within the specification's 35%. No RTL change was needed, and none
 was made. With the grade's constraints, synthesis and repair alone brought the top to between +25.6 and +32.9 ps in
 the flow's own timing after routing on the four layouts of run 26, against +22.3 ps for release 1.0 at 1.111 ns,
-and the slice to +85.6 ps. The top's cells are 12.1% SLVT and the slice's 3.4%, within the specification's 35%,
-and the SLVT cells carry 90% and 83% of the standard cells' leakage (``make slvt_share``).
+and the slice to +85.6 ps. The top's routed cells are 12.1% SLVT and the slice's 2.2%, within the specification's
+35%, and the SLVT cells carry 90% and 83% of the standard cells' leakage at TT (``make slvt_share``). Sign-off of
+the fourth layout (run 27) reads +113.7 ps of setup and +3.2 ps of hold in the slice, +38.6 ps and +6.7 ps at the
+top, and flat timing of both levels +36.6 ps and +6.7 ps.
 
 Clock trees of the grade
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -888,7 +890,8 @@ chain, a ratio close to the trunk's).
 
 At the tree stage the west and east slice pins arrive within 0.4 ps of each other at both corners, and the branches
 meet the slices' registers within 9 ps at SS and 7 ps at FF. After routing, though, the west half of the trunk is
-again about 18 ps later, and the routed skew moves from layout to layout: 25.0 ps at FF on the third layout and
+again 16 to 18 ps later at SS and 15 to 17 ps at FF (late arrival at the slice clock pins of the third and fourth
+layouts, against 25 ps and 18 ps in release 1.0), and the routed skew moves from layout to layout: 25.0 ps at FF on the third layout and
 30.9 ps on the fourth, whose tree stage was as well balanced. The router lays the trunk's wide wires through the
 crowded spine with many jogs and vias, which the tree stage's estimate cannot see. The FF skew is therefore down
 from 48.0 ps to between 25 and 31 ps, and the SS skew is not reliably below release 1.0's. Routing the trunk before

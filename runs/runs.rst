@@ -450,3 +450,25 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 4,884
      - :doc:`r26_top_1ghz`
+   * - 27
+     - ``2dbf2a6``
+     - rf_slice 1 GHz
+     - release sign-off, one make signoff_1ghz, clean checkout
+     - +113.7
+     - 0
+     - +3.2
+     -
+     - 0
+     - 2,518
+     - :doc:`r27_signoff_1ghz`
+   * - 27
+     - ``2dbf2a6``
+     - cavern 1 GHz
+     - sign-off with --record, one make signoff_1ghz, clean checkout
+     - +38.6
+     - 0
+     - +6.7
+     -
+     - 0
+     - 4,883
+     - :doc:`r27_signoff_1ghz`

@@ -14,6 +14,21 @@ cavern,setup_slack_ns,0.043101
 cavern,synth_cells,20384
 cavern,timed_endpoints,36886
 cavern,wire_length_um,318301
+cavern_1ghz,bench_cycles,4647
+cavern_1ghz,bench_dual_issue_pct,100
+cavern_1ghz,cell_area_um2,4883.5
+cavern_1ghz,core_area_um2,106872
+cavern_1ghz,die_area_um2,107781
+cavern_1ghz,excepted_endpoints,300
+cavern_1ghz,exceptions,10
+cavern_1ghz,hold_slack_ns,0.006719
+cavern_1ghz,max_delays_ns,5
+cavern_1ghz,period_ns,1
+cavern_1ghz,power_mw,596.984
+cavern_1ghz,setup_slack_ns,0.03859
+cavern_1ghz,synth_cells,20840
+cavern_1ghz,timed_endpoints,36886
+cavern_1ghz,wire_length_um,301648
 cavern_b0,bench_cycles,4487
 cavern_b0,bench_dual_issue_pct,100
 cavern_b0,cell_area_um2,5995.08
