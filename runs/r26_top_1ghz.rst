@@ -1,5 +1,5 @@
 Run 26: the grade's top at 1.000 ns, with its clock tree balanced at SS and FF
-=============================================================================
+==============================================================================
 
 The top of the 1 GHz grade is stepping B0's RTL through the release flow with the grade's constraints and settings
 (``make GRADE=1ghz top``, eight threads, 6 to 9 minutes from synthesis to GDS), over the slices of run 25. Four
