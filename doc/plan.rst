@@ -832,8 +832,8 @@ was made. With the grade's constraints, synthesis and repair alone brought the t
 the flow's own timing after routing on the four layouts of run 26, against +22.3 ps for release 1.0 at 1.111 ns,
 and the slice to +85.6 ps. The top's routed cells are 12.1% SLVT and the slice's 2.2%, within the specification's
 35%, and the SLVT cells carry 90% and 83% of the standard cells' leakage at TT (``make slvt_share``). Sign-off of
-the fourth layout (run 27) reads +113.7 ps of setup and +3.2 ps of hold in the slice, +38.6 ps and +6.7 ps at the
-top, and flat timing of both levels +36.6 ps and +6.7 ps.
+the fourth layout (run 27, and with the release bars run 29) reads +113.7 ps of setup and +3.2 ps of hold in the
+slice, +38.6 ps and +6.7 ps at the top, and flat timing of both levels +36.6 ps and +6.7 ps.
 
 Clock trees of the grade
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -69,3 +69,6 @@ What is still to be made
 The top's figures are now recorded, so the next ``make signoff_1ghz SIGNOFF_FLAGS=--release`` of a clean checkout
 runs both grade configurations with the release bars, and with the corrected power-source check every step of it
 is expected to pass on these same layouts.
+
+That run was made as run 29 on a clean checkout of ``588b21c``: both grade configurations passed with the release
+bars, and every step passed.

@@ -472,3 +472,25 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 4,883
      - :doc:`r27_signoff_1ghz`
+   * - 29
+     - ``588b21c``
+     - rf_slice 1 GHz
+     - release sign-off, one make signoff_1ghz, clean checkout
+     - +113.7
+     - 0
+     - +3.2
+     -
+     - 0
+     - 2,518
+     - :doc:`r29_signoff_1ghz_release`
+   * - 29
+     - ``588b21c``
+     - cavern 1 GHz
+     - release sign-off, one make signoff_1ghz, clean checkout
+     - +38.6
+     - 0
+     - +6.7
+     -
+     - 0
+     - 4,883
+     - :doc:`r29_signoff_1ghz_release`
