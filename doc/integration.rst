@@ -312,7 +312,9 @@ Resets
 ``rst_n`` resets the core and ``ring_rst_n`` the ring. Both are active low, asserted asynchronously and released
 through a two-flop synchronizer on their own clock, so the chip needs no timing between a reset's release and the
 clocks. The synchronizers are the only flops with an asynchronous clear. Both clocks must therefore run while a reset
-is asserted, because the rest of the logic clears at clock edges.
+is asserted, because the rest of the logic clears at clock edges. While neither reset is asserted either clock may
+stop. With ``ring_clk`` stopped the scheduler keeps the ``CTRL`` and ``WARP_EN`` it last received. With ``clk``
+stopped the ring answers reads, and frames that write are not allowed until ``clk`` runs again.
 
 Both resets are asserted at power-up. The ring reset must end at least 16 ``ring_clk`` cycles before the core reset
 ends, so that the scheduler's copy of ``WARP_EN`` holds its reset value when the first operation can be selected.
@@ -322,8 +324,9 @@ buffers, scoreboard, age matrix, latch tags and issue register, and clears the c
 The register file, ``CTRL`` and ``WARP_EN`` are kept, and the ring still answers with ``STATUS.CORE_RESET`` at 1.
 ``dec_ready`` is 0 from the moment ``rst_n`` falls, and the first transfer is taken two cycles after the first
 ``clk`` edge following its rise. A ring reset alone restores ``CTRL`` and ``WARP_EN``, clears the collision bits and
-the counter snapshots, and drops every byte and frame in the ring while the core keeps issuing. The cycle-by-cycle
-tables are in the Cavern-RF interface, section Resets.
+the counter snapshots, and drops every byte and frame in the ring while the core keeps issuing. A reply under way is
+cut, and the host drops what it received of it. The cycle-by-cycle tables are in the Cavern-RF interface, section
+Resets.
 
 The execution and load/store pipes are not cleared by ``rst_n``, and nothing in a writeback or release tells the
 block which side of a reset its operation was issued on. ``rst_n`` must stay low until those pipes have drained or

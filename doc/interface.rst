@@ -33,7 +33,7 @@ All ports except the resets and ``ring_*`` are synchronous to ``clk``.
    * - ``ring_clk``
      - in
      - 1
-     - ring clock, 100 MHz, asynchronous to ``clk``
+     - ring clock, 100 MHz or slower, asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -196,8 +196,9 @@ the core is in reset. The head of the queue moves into its warp's buffer at edge
 cycle n. An operation taken in cycle n therefore reaches its buffer at edge n+1 at the earliest, and only the head
 moves.
 
-``dec_free[w]`` is 0 from the edge that accepts an operation for warp w to the edge that issues warp w's operation,
-and 1 otherwise. It is 1 for every warp after reset.
+``dec_free[w]`` clears at every edge that accepts an operation for warp w and sets at every edge that issues one, the
+clear winning when both meet. After an operation presented against the rule (below) the bit can read 1 while that
+operation still waits. It is 1 for every warp after reset.
 
 The decoder cannot use the ``dec_free`` of the cycle in which it sends. The bits are settled only 501 ps into the
 1,111 ps cycle (the 610 ps output budget), and ``dec_valid`` must arrive by 500 ps. The decoder therefore works from
@@ -350,6 +351,9 @@ The two result ports of a slice must not write one bank in the same cycle. If th
 dropped, and the slice's sticky collision bit is set at edge n+1. The bit is read through the ring. A collision and
 a clear at the same edge leave the bit set.
 
+A writeback is written whether or not its register is pending. Writebacks do not update the reuse latches, so a
+latch that holds the register keeps its old data until an issue invalidates or reloads it.
+
 A release in the same cycle as its writeback lets a waiting reader issue at edge n+2 at the earliest, so the read
 address reaches the bank at edge n+4, three edges after the write.
 
@@ -414,7 +418,7 @@ Every frame gets a reply of three consecutive bytes on ``ring_out`` with ``ring_
 then the 16-bit data, low byte first. A read returns the register's value; a write returns the data written. A frame
 for a node above 8 returns its own data unchanged. The first reply byte comes within 16 ``ring_clk`` cycles of the
 frame's last byte, and replies keep the order of the frames. A register that a node does not have reads 0 and
-ignores writes.
+ignores writes. Write-only registers read 0.
 
 Scheduler node (node 0)
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -431,7 +435,8 @@ Scheduler node (node 0)
      - ``CTRL``
      - read/write
      - 0
-     - bit 0 ``FORCE_SINGLE``: in B0, masks the second pick, so every issue is single; in A0, stored with no effect
+     - bit 0 ``FORCE_SINGLE``: in B0, masks the second pick, so every issue is single; in A0, stored with no effect;
+       bits 15:1 read 0 and ignore writes
    * - 1
      - ``WARP_EN``
      - read/write
@@ -460,13 +465,16 @@ Scheduler node (node 0)
 
 ``FORCE_SINGLE`` reaches the scheduler through a two-flop synchronizer, within four ``clk`` cycles after the reply to
 its write. ``WARP_EN`` reaches it through a handshake that repeats without end, so a new value takes effect within
-eight ``ring_clk`` cycles after the reply. The scheduler's copy of ``WARP_EN`` is not touched by a core reset, so
-the configuration holds across it. A snapshot captures both counters at one ``clk`` edge between the last byte of the ``SNAP`` frame and four
-``ring_clk`` cycles later, and completes within eight ``ring_clk`` cycles. ``STATUS.SNAP_BUSY`` reads 1 from the
-``SNAP`` write until the copies are loaded, and ``ISSUE_COUNT`` and ``DUAL_COUNT`` change only then. A ``SNAP``
-written while one is under way is merged into it. The counters count on ``clk`` at the issue edge (a multi-read operation
-once) and are cleared by core reset. ``ISSUE_COUNT`` and ``DUAL_COUNT`` keep the last snapshot through a core reset
-and are cleared by a ring reset.
+eight ``ring_clk`` cycles after the reply. The scheduler's copy of ``WARP_EN`` is not touched by a core reset, so the
+configuration holds across it. A snapshot captures both counters at one ``clk`` edge between the last byte of the
+``SNAP`` frame and four ``ring_clk`` cycles later, and completes within eight ``ring_clk`` cycles.
+``STATUS.SNAP_BUSY`` reads 1 from the ``SNAP`` write until the copies are loaded, and ``ISSUE_COUNT`` and
+``DUAL_COUNT`` change only then. A ``SNAP`` written before the copies of one under way are loaded is merged into it,
+so the copies can come from a capture before the later frame. A ring reset also ends a snapshot under way. The
+counters count on ``clk`` at the issue edge (a multi-read operation once) and are cleared by core reset.
+``ISSUE_COUNT`` and ``DUAL_COUNT`` keep the last snapshot through a core reset and are cleared by a ring reset.
+``CORE_RESET`` shows the core's reset, from the fall of ``rst_n`` to edge a+1 (section Core reset), as it stood within
+one ``ring_clk`` cycle of the frame's last byte.
 
 Slice nodes (nodes 1 to 8)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -487,8 +495,8 @@ Slice nodes (nodes 1 to 8)
      - write
      - writing bit 0 as 1 clears ``COLLISION``
 
-A set or cleared collision bit shows in ``STATUS`` within eight ``ring_clk`` cycles. A ring reset clears every
-slice's collision bit.
+A set or cleared collision bit shows in ``STATUS`` within eight ``ring_clk`` cycles. A ``CLEAR`` takes effect at one
+``clk`` edge before the first byte of its reply. A ring reset clears every slice's collision bit.
 
 Resets
 ------
@@ -548,10 +556,11 @@ Ring reset
 ^^^^^^^^^^
 
 ``ring_rst_n`` is synchronized by two flops on ``ring_clk`` in the same way. While the ring is in reset, bytes on
-``ring_in`` are dropped, a partly received frame is lost, frames inside the ring are lost and ``ring_out_valid`` is
-0. ``CTRL`` and ``WARP_EN`` return to their reset values, and the scheduler sees them within the times above while it
-keeps issuing. Every slice's collision bit is cleared. The first byte taken is the one at the second ``ring_clk``
-edge after ``ring_rst_n`` rises.
+``ring_in`` are dropped, a partly received frame is lost and frames inside the ring are lost. ``ring_out_valid`` is 0
+from the first ``ring_clk`` edge after ``ring_rst_n`` falls, and a reply under way is cut. ``CTRL`` and ``WARP_EN``
+return to their reset values, and the scheduler uses them from eight ``ring_clk`` cycles after ``ring_rst_n`` rises at
+the latest, while it keeps issuing. Every slice's collision bit is cleared. The first byte taken is the one at the
+second ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 Power-up
 ^^^^^^^^
