@@ -582,3 +582,14 @@ DRC the detailed router's violations, both empty until routing.
      - 0
      - 4,877
      - :doc:`r33_signoff_lp_release`
+   * - 34
+     - ``e5f35d4``
+     - cavern RTL (A0, B0, low-power)
+     - testbench with ``ring_clk`` at 50 and 33.3 MHz: 12/12 and 11/12 pass, the miss the bench's own
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r34_ring_clock`
