@@ -72,7 +72,11 @@ gives up after 3,000 cycles. At the failure the model's buffer 15 held the opera
 read 0x7FFF, and the model and the design had agreed at every port. The design did what the interface says.
 
 The testbench is not changed in this job; the weakness is listed in the README. The sign-off bench runs the ring at
-100 MHz, where the test passes.
+100 MHz, where the test passes. A row for the miss in ``signoff/pending`` (``cavern:bench:ring_clock_33mhz``) was
+tried in a scratch clone: ``signoff lock`` passed, but ``signoff run signoff/cavern.toml --only bench`` failed with
+"nothing fails under the pending row cavern:bench:ring_clock_33mhz: remove the row", because no sign-off item runs
+the slow ring. A second list in ``tb/pending`` beside ``signoff/pending`` is refused too ("there are two lists of
+open items"). So the miss stands in the README and in this record, not in a pending list.
 
 Not run
 -------
